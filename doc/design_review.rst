@@ -1,0 +1,105 @@
+.. ============================================================================
+.. design_review.rst      Review findings against the plan
+.. ============================================================================
+
+==================
+CDFE design review
+==================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The next table gives each finding that held, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A 100 um spare lattice leaves the SRAM channels' registers up to 700 um from a spare group.
+     - serious
+     - Sites come from the placed footprint: a lattice of at most 104 um and a line in each channel, about 140 sites.
+     - spare rule of scripts/check_floorplan.tcl on the placed database
+   * - R2
+     - Delaying the SRAM clock raises the macros' input hold need to 1.2 ns at slow.
+     - serious
+     - SRAM clocks are advanced about 0.4 ns against their registers.
+     - not yet run, needs the clock tree
+   * - R3
+     - Stage 6 loaded one cycle late, row edges took OB or next-row neighbours, and gated stages froze in blanking.
+     - serious
+     - 20-cycle stage map, mirrored neighbours, each stage gated on its own valid bit.
+     - bench edges; every run checks the latency of every beat
+   * - R4
+     - An APB write granted on an OB beat displaced a prefetch read.
+     - serious
+     - Accesses use only edges without a prefetch read, with lead L = 1.
+     - bench coef
+   * - R5
+     - An APB reset or a stopped pix_clk left the handshake out of step and wrote 0 to address 0.
+     - serious
+     - Held data without reset, action on the rising request, blocked after a timeout until the acknowledge or a pixel reset.
+     - bench handshake
+   * - R6
+     - A one-sided reset returned the shadows to defaults while APB still read the committed values.
+     - serious
+     - Staging and commit registers; stale shadows reload at the next frame start; PSLVERR on a commit while one is pending.
+     - bench resets, bench config
+   * - R7
+     - The A1 clamp had no single site and too little slack.
+     - serious
+     - One clamp between the mean and broadcast registers, six full spare sites beside the mean register.
+     - not yet run, needs the respin dry run
+   * - R8
+     - The A1 flop would load a full clock leaf to 9 sinks.
+     - serious
+     - Spare flops are clocked from ungated leaves in A0, counted within the 8.
+     - not yet run, needs the clock tree
+   * - R9
+     - The row noise removed the dark pedestal a second time.
+     - serious
+     - The estimate is measured against a per-exposure reference.
+     - bench black
+   * - R10
+     - A frame-start slot counter paired the last short row of a frame with an overwritten bank.
+     - serious
+     - Free-running bank toggle with row tags.
+     - bench banks
+   * - R11
+     - The reserved A1 status bit's read path would be optimised away.
+     - minor
+     - Its read select and clear strobe are kept as nets.
+     - not yet run, needs the respin dry run
+   * - R12
+     - A coefficient write between a row's long and short reads corrects the two exposures differently.
+     - minor
+     - The interface specification states the outcome and that coefficients are written in vertical blanking.
+     - interface specification, section 7.2
+   * - R13
+     - The SRAM access time was understated.
+     - minor
+     - 5.57 ns at slow; A_DOUT is registered with no logic.
+     - placed setup report on the SRAM outputs
+   * - R14
+     - With blanking after a frame, the last short row read the bank that the next long row would write and lost its merge.
+     - serious
+     - A short row selects the bank whose tag matches its own.
+     - bench banks
+   * - R15
+     - With overlapping frames, new settings reached the last short rows of the frame before.
+     - serious
+     - Long and short shadow sets load at their own frame starts, and settings travel with the row.
+     - bench config
+   * - R16
+     - An APB reset during a waiting coefficient access let the next access complete with the old one's acknowledge.
+     - serious
+     - A flush handshake after either reset, before any new access.
+     - bench handshake
