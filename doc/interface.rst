@@ -225,6 +225,13 @@ PSLVERR and changes nothing.
 
 A commit that reaches the pixel domain within a few cycles of a long frame
 start is taken at that frame start or at the next one, and the order is free.
+A commit that the pixel domain sees between a long frame start and the short
+frame start after it waits for the next long frame start, so that a frame's
+long and short rows always use one configuration.
+
+After a pixel reset the APB side sends the commit registers again (when
+COMMIT.VALID is 1), and COMMIT.COMMIT reads 1 until that resend has been
+acknowledged, so a commit made in that time ends with PSLVERR.
 
 7.2 Coefficients
 ----------------
@@ -267,6 +274,12 @@ next table.
    short row with no long row in either bank               out = S2, sets LONG_MISSING
    coefficient write between a row's long and short reads  each exposure uses the word read at its own prefetch
    ======================================================  ================================================================
+
+The APB side sees the pixel domain's reset through a two-stage synchroniser,
+so it sees a reset and its end two to three ``apb_pclk`` cycles late. An
+access that ends its wait in the 128th cycle of its access phase carries
+PREADY and PSLVERR in that cycle. APB_STATUS.PIX_READY cannot show a stopped
+``pix_clk``, only the timeout does.
 
 A pixel reset alone clears the pipeline, the delay-bank tags, the black level
 and reference, PIX_STATUS and both shadow sets, which are then stale until

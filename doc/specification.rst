@@ -433,10 +433,11 @@ The pixel domain's reset state is also synchronised into the APB domain. An
 access to a pixel-domain resource while the pixel domain is in reset ends at
 once with PSLVERR. An access made while a flush is in progress waits for it.
 An access with no acknowledge within 128 ``apb_pclk`` cycles of its access
-phase ends with PSLVERR. Its request then stays up, and every later
-pixel-domain access ends at once with PSLVERR, until the acknowledge
-completes or a pixel reset is seen. A write that timed out may still be
-performed.
+phase ends with PSLVERR and sets APB_STATUS.BLOCKED. Its request, or the
+flush it waited for, then stays up, and every later pixel-domain access ends
+at once with PSLVERR until that handshake has completed, the acknowledge of
+the access before it has fallen, or a pixel reset is seen. A write that timed
+out may still be performed.
 
 10 Floorplan
 ============

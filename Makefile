@@ -1,0 +1,31 @@
+# ==============================================================================
+# Makefile      CDFE build, test and sign-off targets
+# ==============================================================================
+
+SIGNOFF       = signoff run signoff/cdfe.toml
+SIGNOFF_CORES ?= 6
+
+include flow/flow.mk
+
+.PHONY: test model-test golden golden-check function early
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+test: model-test golden-check function place check-floorplan early
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+golden:
+	python3 model/make_golden.py
+
+golden-check:
+	python3 model/make_golden.py --check
+
+function:
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: $(FLOW_BUILD)/placed.odb
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early

@@ -1,0 +1,1879 @@
+// ============================================================================
+// cdfe_tb.sv      Self-checking top-level testbench of the CDFE
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cdfe_tb;
+  import cdfe_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         pix_clk;
+  logic         pix_rst_n;
+  logic         adc_valid;
+  logic         adc_row_start;
+  logic         adc_frame_start;
+  logic         adc_short;
+  logic         adc_ob_row;
+  logic [95:0]  adc_reset_sample;
+  logic [95:0]  adc_signal_sample;
+  logic         fmt_valid;
+  logic         fmt_line_start;
+  logic         fmt_line_end;
+  logic         fmt_frame_start;
+  logic         fmt_frame_end;
+  logic [127:0] fmt_pixel;
+  logic         apb_pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [15:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  cdfe dut (
+    .pix_clk           (pix_clk),
+    .pix_rst_n         (pix_rst_n),
+    .adc_valid         (adc_valid),
+    .adc_row_start     (adc_row_start),
+    .adc_frame_start   (adc_frame_start),
+    .adc_short         (adc_short),
+    .adc_ob_row        (adc_ob_row),
+    .adc_reset_sample  (adc_reset_sample),
+    .adc_signal_sample (adc_signal_sample),
+    .fmt_valid         (fmt_valid),
+    .fmt_line_start    (fmt_line_start),
+    .fmt_line_end      (fmt_line_end),
+    .fmt_frame_start   (fmt_frame_start),
+    .fmt_frame_end     (fmt_frame_end),
+    .fmt_pixel         (fmt_pixel),
+    .apb_pclk          (apb_pclk),
+    .apb_presetn       (apb_presetn),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control and error reporting
+  // ==========================================================================
+
+  string           test_name;
+  longint unsigned seed;
+  real             pix_period   = 7.142;
+  real             apb_period   = 20.0;
+  real             apb_phase    = 1.0;
+  bit              setup_done   = 0;
+  Prng             rng;
+  Prng             noise;
+  int              errors       = 0;
+  int              error_prints = 0;
+  int              checks       = 0;
+  longint          cycle        = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (error_prints < 60) begin
+      error_prints++;
+      $display("ERROR [%0d] %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    checks++;
+    if (!condition)
+      fail(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE  [%0d] %s", cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit pix_clock_run = 1;
+
+  initial begin
+    pix_clk = 0;
+    wait (setup_done);
+    forever begin
+      #(pix_period / 2.0);
+      if (pix_clock_run || pix_clk)
+        pix_clk = !pix_clk;
+    end
+  end
+
+  initial begin
+    apb_pclk = 0;
+    wait (setup_done);
+    #(apb_phase);
+    forever begin
+      #(apb_period / 2.0);
+      apb_pclk = !apb_pclk;
+    end
+  end
+
+  // Rising edges of pix_clk since pix_rst_n rose, to find the first beat
+  // that the port may accept
+  int pix_edges;
+
+  always @(posedge pix_clk or negedge pix_rst_n)
+    if (!pix_rst_n)
+      pix_edges <= 0;
+    else if (pix_edges < 3)
+      pix_edges <= pix_edges + 1;
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  CoefStore  coef;
+  PixelModel model;
+
+  // APB-side view
+  bit [31:0] staging [SETTINGS];
+  Settings   commit_set;
+  bit        commit_valid;
+
+  // ==========================================================================
+  // ADC driver
+  // ==========================================================================
+
+  typedef struct {
+    bit        valid;
+    bit        row_start;
+    bit        frame_start;
+    bit        short_row;
+    bit        ob;
+    bit [95:0] reset_bus;
+    bit [95:0] signal_bus;
+  } adc_beat_t;
+
+  adc_beat_t   adc_queue [$];
+  Planner      planner;
+  SampleSource samples;
+  longint      last_row_drive;
+
+  function automatic adc_beat_t idle_beat();
+    adc_beat_t b;
+    b.valid       = 0;
+    b.row_start   = 0;
+    b.frame_start = noise.chance(50);
+    b.short_row   = noise.chance(50);
+    b.ob          = noise.chance(50);
+    b.reset_bus   = {noise.word(), noise.word(), noise.word()};
+    b.signal_bus  = {noise.word(), noise.word(), noise.word()};
+    return b;
+  endfunction
+
+  function automatic void push_row(row_plan_t p);
+    Row        row = samples.make(p);
+    adc_beat_t b;
+
+    for (int g = 0; g < p.gap; g++) begin
+      b = idle_beat();
+      if (g < p.junk)
+        b.valid = 1;
+      adc_queue.push_back(b);
+    end
+    for (int k = 0; k < p.length; k++) begin
+      b = idle_beat();
+      b.valid     = 1;
+      b.row_start = (k == 0);
+      if (k == 0) begin
+        b.frame_start = p.frame_start;
+        b.short_row   = p.short_row;
+        b.ob          = p.ob;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        b.reset_bus[12*i +: 12]  = row.reset_sample[8*k + i][11:0];
+        b.signal_bus[12*i +: 12] = row.signal_sample[8*k + i][11:0];
+      end
+      adc_queue.push_back(b);
+    end
+  endfunction
+
+  // Rows of the last plan sent, with the beat count at which each starts
+  row_plan_t sent_plan    [$];
+  longint    sent_start   [$];
+  longint    beats_popped = 0;
+
+  int send_serial = 0;
+  int sent_serial = 0;
+
+  initial begin : row_feeder
+    longint position;
+    wait (setup_done);
+    forever begin
+      wait (send_serial != sent_serial);
+      position = beats_popped + adc_queue.size();
+      sent_plan.delete();
+      sent_start.delete();
+      foreach (planner.rows[i]) begin
+        sent_plan.push_back(planner.rows[i]);
+        sent_start.push_back(position + planner.rows[i].gap);
+        position += planner.rows[i].gap + planner.rows[i].length;
+        push_row(planner.rows[i]);
+      end
+      planner.rows.delete();
+      sent_serial = send_serial;
+    end
+  end
+
+  task automatic send_plan();
+    send_serial = send_serial + 1;
+    wait (sent_serial == send_serial);
+  endtask
+
+  function automatic int find_row(int frame, bit short_row, int index);
+    foreach (sent_plan[i])
+      if (sent_plan[i].frame == frame && sent_plan[i].short_row == short_row && sent_plan[i].index == index)
+        return i;
+    $display("ERROR bench: row %0d/%0d/%0d is not in the plan", frame, short_row, index);
+    $finish;
+    return 0;
+  endfunction
+
+  // Returns in the cycle after the row's first beat was driven
+  task automatic wait_row_start(int k);
+    while (beats_popped <= sent_start[k])
+      @(negedge pix_clk);
+  endtask
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+
+  typedef struct {
+    longint     cycle;
+    bit [127:0] pixel;
+    bit [3:0]   markers;
+  } seen_t;
+
+  seen_t      observed [$];
+  longint     window_from [$];
+  longint     window_to   [$];
+  bit [127:0] last_pixel;
+  int         latency_reference;
+  int         latency_min;
+  int         latency_max;
+  int         beats_checked;
+  int         beat_errors;
+  longint     last_line_start;
+  bit         rate_enable;
+  int         rate_min;
+  int         rate_max;
+  int         rate_count;
+
+  // Golden vectors
+  bit         golden_mode;
+  bit [131:0] golden_expected [$];
+  int         golden_checked;
+
+  Row         capture_row;
+  RowContext  capture_ctx;
+  bit         capture_active;
+  bit         model_in_reset;
+
+  function automatic bit in_window(longint c);
+    foreach (window_from[i])
+      if (c >= window_from[i] && c < window_to[i])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void open_window(longint from);
+    window_from.push_back(from);
+    window_to.push_back(64'h7FFFFFFFFFFFFFFF);
+    for (int i = observed.size() - 1; i >= 0; i--)
+      if (observed[i].cycle >= from)
+        observed.delete(i);
+  endfunction
+
+  function automatic void close_windows(longint to);
+    foreach (window_to[i])
+      if (window_to[i] == 64'h7FFFFFFFFFFFFFFF)
+        window_to[i] = to;
+    for (int i = window_to.size() - 1; i >= 0; i--)
+      if (window_to[i] < cycle - 4 * BEATS) begin
+        window_from.delete(i);
+        window_to.delete(i);
+      end
+  endfunction
+
+  // ==========================================================================
+  // Formatter monitor
+  // ==========================================================================
+
+  function automatic void monitor_output();
+    seen_t s;
+    bit [3:0] markers;
+
+    markers = {fmt_line_start, fmt_line_end, fmt_frame_start, fmt_frame_end};
+    if (!pix_rst_n) begin
+      // The reset held from time 0 has no falling edge, so it acts on the
+      // first clock edge only
+      if (cycle > 1 && (fmt_valid !== 1'b0 || markers !== 4'b0 || fmt_pixel !== 128'b0))
+        fail("formatter outputs are not 0 in pixel reset");
+      last_pixel      = 0;
+      last_line_start = -1;
+      return;
+    end
+
+    if (fmt_valid !== 1'b1) begin
+      if (fmt_valid !== 1'b0)
+        fail("fmt_valid is unknown");
+      if (markers !== 4'b0)
+        fail($sformatf("markers %b while fmt_valid is 0", markers));
+      if (fmt_pixel !== last_pixel)
+        fail("fmt_pixel changed while fmt_valid is 0");
+      return;
+    end
+
+    last_pixel = fmt_pixel;
+    if (fmt_line_start) begin
+      if (rate_enable && !fmt_frame_start && last_line_start >= 0) begin
+        int interval = int'(cycle - last_line_start);
+        rate_count++;
+        if (interval > rate_max)
+          rate_max = interval;
+        if (interval < rate_min)
+          rate_min = interval;
+      end
+      last_line_start = cycle;
+    end
+    if (in_window(cycle))
+      return;
+    s.cycle   = cycle;
+    s.pixel   = fmt_pixel;
+    s.markers = markers;
+    observed.push_back(s);
+  endfunction
+
+  function automatic string beat_text(bit [127:0] pixel);
+    string text = "";
+    for (int i = LANES - 1; i >= 0; i--)
+      text = {text, $sformatf(" %5d", pixel[16*i +: 16])};
+    return text;
+  endfunction
+
+  function automatic void compare_beat(seen_t o, beat_t e);
+    bit [131:0] golden;
+    beats_checked++;
+    if (o.pixel !== e.pixel || o.markers !== e.markers) begin
+      beat_errors++;
+      if (beat_errors <= 12) begin
+        for (int i = 0; i < LANES; i++)
+          if (o.pixel[16*i +: 16] !== e.pixel[16*i +: 16]) begin
+            fail($sformatf("row %0d beat %0d column %0d: expected %0d, got %0d (ADC cycle %0d)",
+                           e.row, e.beat, 8*e.beat + i, e.pixel[16*i +: 16], o.pixel[16*i +: 16],
+                           e.adc_cycle));
+            break;
+          end
+        if (o.markers !== e.markers)
+          fail($sformatf("row %0d beat %0d: markers expected %b, got %b", e.row, e.beat,
+                         e.markers, o.markers));
+        $display("       expected%s", beat_text(e.pixel));
+        $display("       got     %s", beat_text(o.pixel));
+      end else begin
+        errors++;
+      end
+    end
+    if (golden_mode) begin
+      if (golden_expected.size() == 0) begin
+        fail("output beat beyond the golden vectors");
+      end else begin
+        golden = golden_expected.pop_front();
+        golden_checked++;
+        if (golden !== {o.markers, o.pixel})
+          fail($sformatf("golden beat %0d: expected %h, got %h", golden_checked - 1, golden,
+                         {o.markers, o.pixel}));
+      end
+    end
+  endfunction
+
+  function automatic void match_beats();
+    seen_t o;
+    beat_t e;
+    int    latency;
+    int    reference;
+
+    while (observed.size() > 0 && model.expected.size() > 0) begin
+      o = observed[0];
+      e = model.expected[0];
+      latency = int'(o.cycle - e.adc_cycle);
+      if (latency_reference < 0 && latency >= 0 && latency <= 2 * LATENCY) begin
+        latency_reference = latency;
+        if (latency != LATENCY)
+          fail($sformatf("latency is %0d cycles, specified %0d", latency, LATENCY));
+      end
+      reference = (latency_reference < 0) ? LATENCY : latency_reference;
+      if (latency == reference) begin
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        compare_beat(o, e);
+        void'(observed.pop_front());
+        void'(model.expected.pop_front());
+      end else if (latency < reference) begin
+        fail($sformatf("unexpected output beat at cycle %0d%s", o.cycle, beat_text(o.pixel)));
+        void'(observed.pop_front());
+      end else begin
+        fail($sformatf("row %0d beat %0d missing at cycle %0d (got a beat %0d cycles later)",
+                       e.row, e.beat, e.adc_cycle + reference, latency - reference));
+        void'(model.expected.pop_front());
+      end
+    end
+
+    reference = (latency_reference < 0) ? LATENCY : latency_reference;
+    while (observed.size() == 0 && model.expected.size() > 0 &&
+           model.expected[0].adc_cycle + reference < cycle) begin
+      e = model.expected.pop_front();
+      fail($sformatf("row %0d beat %0d missing at cycle %0d", e.row, e.beat, e.adc_cycle + reference));
+    end
+    while (observed.size() > 0 && model.expected.size() == 0 && observed[0].cycle + 2 * BEATS < cycle) begin
+      o = observed.pop_front();
+      fail($sformatf("unexpected output beat at cycle %0d%s", o.cycle, beat_text(o.pixel)));
+    end
+  endfunction
+
+  // ==========================================================================
+  // ADC capture into the model
+  // ==========================================================================
+
+  function automatic void store_beat();
+    for (int i = 0; i < LANES; i++) begin
+      capture_row.reset_sample[8*capture_row.beats + i]  = int'(adc_reset_sample[12*i +: 12]);
+      capture_row.signal_sample[8*capture_row.beats + i] = int'(adc_signal_sample[12*i +: 12]);
+    end
+    capture_row.beats++;
+    if (capture_row.beats == BEATS) begin
+      model.complete_row(capture_ctx, capture_row, -1);
+      capture_active = 0;
+    end
+  endfunction
+
+  function automatic void break_capture();
+    model.break_row(capture_ctx);
+    if (capture_ctx.processed)
+      open_window(capture_ctx.start_cycle + LATENCY);
+    capture_active = 0;
+  endfunction
+
+  function automatic void capture_adc();
+    if (!pix_rst_n) begin
+      if (!model_in_reset) begin
+        if (capture_active)
+          model.complete_row(capture_ctx, capture_row, cycle);
+        model.pixel_reset(cycle);
+        capture_active = 0;
+        model_in_reset = 1;
+      end
+      return;
+    end
+    if (model_in_reset) begin
+      model_in_reset = 0;
+      model.pixel_release(cycle, commit_valid, commit_set);
+    end
+    if (pix_edges < 2)
+      return;
+
+    if (adc_valid === 1'b1 && adc_row_start === 1'b1) begin
+      if (capture_active)
+        break_capture();
+      close_windows(cycle + LATENCY);
+      capture_row             = new();
+      capture_row.short_row   = adc_short;
+      capture_row.ob          = adc_ob_row;
+      capture_row.frame_start = adc_frame_start;
+      capture_row.start_cycle = cycle;
+      capture_row.beats       = 0;
+      capture_ctx    = model.start_row(adc_short, adc_ob_row, adc_frame_start, cycle);
+      capture_active = 1;
+      store_beat();
+    end else if (capture_active) begin
+      if (adc_valid !== 1'b1)
+        break_capture();
+      else
+        store_beat();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Pixel cycle: sample, drive, capture, compare
+  // ==========================================================================
+
+  function automatic void drive_adc();
+    adc_beat_t b;
+    if (adc_queue.size() > 0) begin
+      b = adc_queue.pop_front();
+      beats_popped++;
+    end else begin
+      b = idle_beat();
+    end
+    if (b.valid && b.row_start)
+      last_row_drive = cycle;
+    adc_valid         = b.valid;
+    adc_row_start     = b.row_start;
+    adc_frame_start   = b.frame_start;
+    adc_short         = b.short_row;
+    adc_ob_row        = b.ob;
+    adc_reset_sample  = b.reset_bus;
+    adc_signal_sample = b.signal_bus;
+  endfunction
+
+  always @(negedge pix_clk) begin
+    if (setup_done) begin
+      cycle = cycle + 1;
+      monitor_output();
+      drive_adc();
+      capture_adc();
+      match_beats();
+    end
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge pix_clk);
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target)
+      @(negedge pix_clk);
+  endtask
+
+  // Until the queued rows have left the port and the pipeline has drained
+  task automatic wait_drained(int extra = 3 * LATENCY);
+    while (adc_queue.size() > 0)
+      @(negedge pix_clk);
+    wait_cycles(extra);
+  endtask
+
+  task automatic wait_queue_below(int beats);
+    while (adc_queue.size() > beats)
+      @(negedge pix_clk);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  longint apb_start_cycle;
+  longint apb_done_cycle;
+  int     apb_last_waits;
+  bit     stop_pix_on_ready = 0;
+
+  // APB outputs are 0 in APB reset
+  always @(negedge apb_pclk)
+    if (setup_done && !apb_presetn && $realtime > apb_phase + apb_period)
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'b0)
+        fail("APB outputs are not 0 in APB reset");
+
+  // One master process performs every transfer, so that the transfer code
+  // is not copied into each caller by Verilator's task inlining
+  bit        request_write;
+  bit [15:0] request_addr;
+  bit [31:0] request_data;
+  bit        request_checked;
+  bit        request_expect_error;
+  bit        request_compare;
+  bit [31:0] request_expected;
+  bit [31:0] request_mask;
+  int        request_serial = 0;
+  int        done_serial    = 0;
+  bit [31:0] result_data;
+  bit        result_error;
+  bit        result_aborted;
+
+  function automatic bit is_coef(bit [15:0] addr);
+    return addr >= ADDR_COEF && addr < ADDR_COEF + 4 * COLUMNS;
+  endfunction
+
+  function automatic bit coef_in_use();
+    return (model.live[0] && model.shadow[0].coef_en()) || (model.live[1] && model.shadow[1].coef_en())
+           || (model.request && model.request_set.coef_en());
+  endfunction
+
+  // Model effect of a completed write
+  function automatic void apply_write(bit [15:0] addr, bit [31:0] data);
+    int index;
+    if (addr >= ADDR_CTRL && addr <= ADDR_FRAME) begin
+      index = (addr - ADDR_CTRL) / 4;
+      staging[index] = data & SETTING_MASK[index];
+    end else if (addr == ADDR_COMMIT && data[0]) begin
+      commit_set = new();
+      for (int i = 0; i < SETTINGS; i++)
+        commit_set.word[i] = staging[i];
+      commit_valid = 1;
+      model.commit(commit_set, apb_done_cycle);
+    end else if (addr == ADDR_PIX_STATUS) begin
+      if (data[STATUS_LONG_MISSING])
+        model.long_missing = 0;
+      if (data[STATUS_ROW_ERROR])
+        model.row_error = 0;
+    end else if (is_coef(addr)) begin
+      index = (addr - ADDR_COEF) / 4;
+      if (((coef.word[index] ^ data) & 32'h0FFFBFFF) != 0 && last_row_drive + BEATS + 2 >= apb_start_cycle
+          && last_row_drive > 0 && coef_in_use())
+        model.issue($sformatf("coefficient %0d changed while a row streams", index));
+      coef.word[index]  = data;
+      coef.known[index] = 1;
+    end
+  endfunction
+
+  function automatic void check_result();
+    string kind = request_write ? "write to" : "read of";
+    check(!result_aborted, $sformatf("%s %h aborted", kind, request_addr));
+    check(result_error == request_expect_error,
+          $sformatf("%s %h: PSLVERR %0d, expected %0d", kind, request_addr, result_error, request_expect_error));
+    if (result_error && !request_write)
+      check(result_data == 0, $sformatf("read of %h with PSLVERR returns %h", request_addr, result_data));
+    if (request_write && !result_error && !result_aborted)
+      apply_write(request_addr, request_data);
+    if (request_compare && !result_error)
+      check((result_data & request_mask) == (request_expected & request_mask),
+            $sformatf("register %h reads %h, expected %h (mask %h)", request_addr, result_data,
+                      request_expected, request_mask));
+  endfunction
+
+  initial begin : apb_master
+    int waits;
+    wait (setup_done);
+    forever begin
+      @(negedge apb_pclk);
+      if (request_serial == done_serial) begin
+        apb_psel    = 0;
+        apb_penable = 0;
+        apb_pwrite  = noise.chance(50);
+        apb_paddr   = noise.word();
+        apb_pwdata  = noise.word();
+        continue;
+      end
+      waits          = 0;
+      result_data    = 0;
+      result_error   = 0;
+      result_aborted = 0;
+      apb_start_cycle = cycle;
+      apb_psel    = 1;
+      apb_penable = 0;
+      apb_pwrite  = request_write;
+      apb_paddr   = {request_addr[15:2], 2'(noise.below(4))};
+      apb_pwdata  = request_write ? request_data : noise.word();
+      @(negedge apb_pclk);
+      apb_penable = 1;
+      forever begin
+        #(apb_period / 2.0 - 0.05);
+        if (!apb_presetn) begin
+          result_aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          result_data  = apb_prdata;
+          result_error = apb_pslverr;
+          if (stop_pix_on_ready)
+            pix_clock_run = 0;
+          break;
+        end
+        if (apb_pready !== 1'b0)
+          fail("apb_pready is unknown");
+        waits++;
+        if (waits > 600) begin
+          fail($sformatf("APB access to %h never completes", request_addr));
+          result_aborted = 1;
+          break;
+        end
+        @(negedge apb_pclk);
+      end
+      apb_done_cycle = cycle;
+      apb_last_waits = waits;
+      if (request_checked)
+        check_result();
+
+      // The caller goes on just before the completing edge, so that its next
+      // transfer can follow without an idle cycle
+      done_serial = request_serial;
+    end
+  end
+
+  task automatic apb_call(bit write, bit [15:0] addr, bit [31:0] data, bit checked, bit expect_error,
+                          bit compare, bit [31:0] expected, bit [31:0] mask);
+    request_write        = write;
+    request_addr         = addr;
+    request_data         = data;
+    request_checked      = checked;
+    request_expect_error = expect_error;
+    request_compare      = compare;
+    request_expected     = expected;
+    request_mask         = mask;
+    request_serial       = request_serial + 1;
+    wait (done_serial == request_serial);
+  endtask
+
+  // Unchecked transfer, for tests that judge the outcome themselves
+  task automatic apb_transfer(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error, output bit aborted);
+    apb_call(write, addr, wdata, 0, 0, 0, 0, 0);
+    rdata   = result_data;
+    error   = result_error;
+    aborted = result_aborted;
+  endtask
+
+  task automatic reg_write(bit [15:0] addr, bit [31:0] data, bit expect_error = 0);
+    apb_call(1, addr, data, 1, expect_error, 0, 0, 0);
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] data, input bit expect_error = 0);
+    apb_call(0, addr, 0, 1, expect_error, 0, 0, 0);
+    data = result_data;
+  endtask
+
+  task automatic reg_expect(bit [15:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFFFFFF);
+    apb_call(0, addr, 0, 1, 0, 1, expected, mask);
+  endtask
+
+  task automatic coef_write(int c, bit [31:0] data);
+    reg_write(ADDR_COEF + 16'(4 * c), data);
+  endtask
+
+  task automatic coef_expect(int c);
+    bit [31:0] data;
+    reg_read(ADDR_COEF + 16'(4 * c), data);
+    check(!coef.known[c] || data == coef.word[c],
+          $sformatf("coefficient %0d reads %h, expected %h", c, data, coef.word[c]));
+  endtask
+
+  task automatic status_expect(bit [31:0] mask = 32'h37);
+    reg_expect(ADDR_PIX_STATUS, model.status_word(), mask);
+  endtask
+
+  task automatic black_expect(int e);
+    bit [31:0] expected = model.black_word(e, cycle);
+    bit [31:0] mask     = model.shadow[e].black_en() ? 32'hFFFFFFFF : 32'hFFFF0000;
+    reg_expect(e ? ADDR_BLACK_SHORT : ADDR_BLACK_LONG, expected, mask);
+  endtask
+
+  task automatic row_noise_expect();
+    bit [31:0] expected = {16'b0, 16'(model.row_noise)};
+    if (model.row_noise_known && model.shadow[0].rownoise_en() && model.shadow[1].rownoise_en())
+      reg_expect(ADDR_ROW_NOISE, expected, 32'h0000FFFF);
+  endtask
+
+  task automatic apb_status_wait(int bit_index, bit value, int limit = 400);
+    bit [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(ADDR_APB_STATUS, data);
+      if (data[bit_index] == value)
+        return;
+    end
+    fail($sformatf("APB_STATUS bit %0d never reads %0d", bit_index, value));
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  function automatic Settings make_settings(bit [4:0] ctrl, int ratio, int knee, int blend, int threshold,
+                                            int clip, int shift, int ob_log2, int active_rows);
+    Settings s = new();
+    s.set(0, ctrl);
+    s.set(1, ratio);
+    s.set(2, (blend << 16) | knee);
+    s.set(3, threshold);
+    s.set(4, clip);
+    s.set(5, (ob_log2 << 4) | shift);
+    s.set(6, active_rows);
+    return s;
+  endfunction
+
+  task automatic stage(Settings s);
+    for (int i = 0; i < SETTINGS; i++)
+      reg_write(ADDR_CTRL + 16'(4 * i), s.word[i]);
+  endtask
+
+  task automatic commit(bit expect_error = 0);
+    reg_write(ADDR_COMMIT, 32'h1, expect_error);
+  endtask
+
+  task automatic configure(Settings s, int settle = COMMIT_MARGIN + 16);
+    stage(s);
+    commit();
+    wait_cycles(settle);
+  endtask
+
+  task automatic commit_expect();
+    int state = model.commit_pending(cycle);
+    if (state != 2)
+      reg_expect(ADDR_COMMIT, {30'b0, commit_valid, state[0]});
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic pixel_reset_pulse(int low_cycles);
+    @(negedge pix_clk);
+    #(pix_period / 4.0);
+    pix_rst_n = 0;
+    wait_cycles(low_cycles);
+    #(pix_period / 4.0);
+    pix_rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(int low_cycles);
+    @(negedge apb_pclk);
+    #(apb_period / 4.0);
+    apb_presetn = 0;
+    model.apb_reset(cycle);
+    for (int i = 0; i < SETTINGS; i++)
+      staging[i] = SETTING_RESET[i];
+    commit_valid = 0;
+    repeat (low_cycles) @(negedge apb_pclk);
+    #(apb_period / 4.0);
+    apb_presetn = 1;
+  endtask
+
+  // Called just after the reset rises, a quarter period after a falling
+  // edge. The next transfer then shows its setup phase on the third rising
+  // edge, so that its access phase begins there. The request is posted off
+  // the falling edge to keep it clear of the master's own wake-up.
+  task automatic apb_first_access_point();
+    @(negedge apb_pclk);
+    #(apb_period / 4.0);
+  endtask
+
+  task automatic initial_resets();
+    pix_rst_n   = 0;
+    apb_presetn = 0;
+    wait_cycles(8);
+    #(pix_period / 4.0);
+    pix_rst_n = 1;
+    @(negedge apb_pclk);
+    #(apb_period / 4.0);
+    apb_presetn = 1;
+    apb_first_access_point();
+    apb_status_wait(APB_PIX_READY, 1);
+  endtask
+
+  // ==========================================================================
+  // Coefficients
+  // ==========================================================================
+
+  function automatic bit [31:0] random_coef(int c);
+    int gain   = rng.range(3400, 4800);
+    int offset = rng.range(-160, 160);
+    bit bad    = rng.chance(2);
+    case (rng.below(40))
+      0: gain = 16383;
+      1: gain = 16380;
+      2: gain = 0;
+      3: gain = rng.range(0, 16383);
+      4: offset = -2048;
+      5: offset = 2047;
+      default: ;
+    endcase
+    if (c == 0 || c == 1 || c == 2046 || c == 2047 || c == 1000 || c == 1001)
+      bad = 1;
+    return {4'(rng.below(16)), 12'(offset), bad, 1'(rng.below(2)), 14'(gain)};
+  endfunction
+
+  task automatic load_all_coefficients();
+    for (int c = 0; c < COLUMNS; c++)
+      coef_write(c, random_coef(c));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload: sustained full rate
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    Settings s = make_settings(5'h1E, 64, 3000, 8, 300, 200, 2, 1, 8);
+    configure(s);
+    rate_enable = 1;
+    planner.frames(5, 2, 8, 1, 0);
+    send_plan();
+    $display("FIGURE power_from_ns %0d", longint'($realtime));
+    wait_drained();
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
+    status_expect();
+    check(rate_count >= 20, $sformatf("only %0d output row intervals measured", rate_count));
+    check(rate_min == rate_max, $sformatf("output row intervals vary from %0d to %0d", rate_min, rate_max));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // coef: coefficient store, prefetch against APB accesses
+  // --------------------------------------------------------------------------
+
+  task automatic test_coef();
+    Settings   s = make_settings(5'h1F, 64, 3000, 8, 300, 200, 2, 1, 6);
+    bit [31:0] data;
+    int        position;
+    int        stride;
+    int        c;
+    int        touched [$];
+    int        first_frame;
+    int        split;
+    row_plan_t rest [$];
+
+    if (!$value$plusargs("stride=%d", stride))
+      stride = 1;
+
+    // Load and read back every word in blanking
+    load_all_coefficients();
+    for (c = 0; c < COLUMNS; c++)
+      coef_expect(c);
+    configure(s);
+
+    // One access a row at full rate, arriving at every cycle position
+    planner.frames(2 + BEATS / (14 * stride), 2, 6, 1, 0);
+    send_plan();
+    wait_cycles(3 * BEATS);
+    $display("FIGURE coef_power_from_ns %0d", longint'($realtime));
+    position = 0;
+    while (position < BEATS) begin
+      if (cycle - last_row_drive >= position)
+        wait_cycle(last_row_drive + BEATS + position);
+      else
+        wait_cycle(last_row_drive + position);
+      if (adc_queue.size() == 0)
+        model.issue("the coefficient sweep outran its rows");
+      c = rng.below(COLUMNS);
+      if (position % 2 == 0) begin
+        coef_expect(c);
+      end else begin
+        // Reserved bits only, so that the pixels do not depend on when it lands
+        data = coef.word[c] ^ {4'(rng.range(1, 15)), 13'b0, 1'b1, 14'b0};
+        coef_write(c, data);
+        touched.push_back(c);
+      end
+      check(apb_done_cycle - apb_start_cycle <= BEATS + 40,
+            $sformatf("coefficient access took %0d cycles at full rate", apb_done_cycle - apb_start_cycle));
+      position += stride;
+    end
+    $display("FIGURE coef_power_to_ns %0d", longint'($realtime));
+    wait_drained();
+
+    // Accesses landing around row starts that follow blanking
+    planner.frames(1, 2, 18, 0, 0);
+    foreach (planner.rows[i])
+      planner.rows[i].gap = 60;
+    send_plan();
+    for (int k = 1; k < sent_plan.size(); k++) begin
+      while (beats_popped < sent_start[k] - 26 + k)
+        @(negedge pix_clk);
+      c = rng.below(COLUMNS);
+      if (k % 2 == 0) begin
+        coef_expect(c);
+      end else begin
+        coef_write(c, coef.word[c] ^ 32'h80004000);
+        touched.push_back(c);
+      end
+    end
+    wait_drained();
+
+    // A write between a row's long and short reads
+    first_frame = planner.frame_counter;
+    planner.frames(1, 2, 4, 0, 300);
+    split = 0;
+    foreach (planner.rows[i])
+      if (planner.rows[i].short_row && planner.rows[i].index == 3 && split == 0)
+        split = i;
+    for (int j = split; j < planner.rows.size(); j++)
+      rest.push_back(planner.rows[j]);
+    while (planner.rows.size() > split)
+      void'(planner.rows.pop_back());
+    send_plan();
+    wait_drained(40);
+    for (int k = 0; k < 24; k++) begin
+      c = (k < 4) ? k : ((k < 8) ? COLUMNS - 8 + k : rng.below(COLUMNS));
+      coef_write(c, random_coef(c));
+      touched.push_back(c);
+    end
+    wait_cycles(10);
+    planner.rows = rest;
+    send_plan();
+    wait_drained();
+
+    foreach (touched[i])
+      coef_expect(touched[i]);
+    for (int k = 0; k < 32; k++)
+      coef_expect(rng.below(COLUMNS));
+    status_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    Settings   first  = make_settings(5'h1E, 48, 2000, 6, 200, 100, 1, 1, 4);
+    Settings   second = make_settings(5'h1C, 160, 2600, 4, 90, 300, 0, 1, 4);
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    int        first_frame;
+
+    samples.defaults();
+    configure(first);
+    first_frame = planner.frame_counter;
+    planner.frames(3, 2, 4, 1, 0);
+    send_plan();
+
+    // Pixel reset with a coefficient read waiting for its SRAM cycle. The
+    // read arrives just after a row start, so it waits most of a row.
+    wait_row_start(find_row(first_frame + 2, 1, 2));
+    wait_cycles(8);
+    fork
+      begin
+        apb_transfer(0, ADDR_COEF + 16'h0040, 0, data, error, aborted);
+        check(!aborted && error, "an access outstanding at a pixel reset does not end with PSLVERR");
+      end
+      begin
+        wait_cycles(60);
+        @(negedge pix_clk);
+        #(pix_period / 4.0);
+        pix_rst_n = 0;
+      end
+    join
+
+    // Access while the pixel domain is in reset
+    repeat (6) @(negedge apb_pclk);
+    apb_transfer(0, ADDR_PIX_STATUS, 0, data, error, aborted);
+    check(error && apb_last_waits <= 2,
+          $sformatf("access in pixel reset: PSLVERR %0d after %0d waits", error, apb_last_waits));
+    reg_expect(ADDR_APB_STATUS, 0, 32'h4);
+
+    // Access issued in the first cycle after the pixel reset ends
+    @(negedge pix_clk);
+    #(pix_period / 4.0);
+    pix_rst_n = 1;
+    apb_transfer(0, ADDR_PIX_STATUS, 0, data, error, aborted);
+    check(!aborted, "first access after the pixel reset aborted");
+    if (!error)
+      check(data == 0, $sformatf("PIX_STATUS reads %h right after the pixel reset", data));
+    apb_status_wait(APB_PIX_READY, 1);
+    status_expect();
+    commit_expect();
+    commit(1);
+    wait_drained();
+
+    // The next frames reload the committed set
+    first_frame = planner.frame_counter;
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+
+    // APB reset alone in mid-traffic, then an access on the third edge
+    wait_row_start(find_row(first_frame + 1, 1, 1));
+    apb_reset_pulse(3);
+    apb_first_access_point();
+    apb_transfer(0, ADDR_CTRL, 0, data, error, aborted);
+    check(!error && !aborted && apb_last_waits == 0 && data == SETTING_RESET[0],
+          $sformatf("first access after the APB reset: data %h, PSLVERR %0d, waits %0d", data, error,
+                    apb_last_waits));
+    for (int i = 1; i < SETTINGS; i++)
+      reg_expect(ADDR_CTRL + 16'(4 * i), SETTING_RESET[i]);
+    reg_expect(ADDR_COMMIT, 0);
+    reg_expect(ADDR_APB_STATUS, 0, 32'h3);
+    apb_status_wait(APB_PIX_READY, 1);
+    wait_drained();
+    status_expect();
+
+    // The pixel domain keeps its sets through the APB reset
+    planner.frames(1, 2, 4, 0, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    // Pixel reset after the APB reset: nothing to reload, so no output
+    pixel_reset_pulse(20);
+    apb_status_wait(APB_PIX_READY, 1);
+    wait_cycles(RELOAD_MARGIN);
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+    reg_expect(ADDR_PIX_STATUS, 0, 32'h30);
+
+    // A new commit brings the output back
+    configure(second);
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+    black_expect(0);
+    black_expect(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // handshake: one-sided resets and timeouts on the access handshake
+  // --------------------------------------------------------------------------
+
+  task automatic cancelled_write(int delay, int address_a, int address_b);
+    bit [31:0] data;
+    bit [31:0] old_a;
+    bit [31:0] new_a;
+    bit [31:0] new_b;
+    bit        error;
+    bit        aborted;
+    longint    row_seen;
+
+    old_a = coef.word[address_a];
+    new_a = old_a ^ 32'hF0004000;
+    new_b = coef.word[address_b] ^ 32'h0ABC5A5A;
+
+    // Write A right after a row start, so it waits for the row's free cycles
+    row_seen = last_row_drive;
+    while (last_row_drive == row_seen)
+      @(negedge pix_clk);
+    wait_cycles(4);
+    fork
+      begin
+        apb_transfer(1, ADDR_COEF + 16'(4 * address_a), new_a, data, error, aborted);
+        check(aborted, $sformatf("write of coefficient %0d completed before the APB reset", address_a));
+      end
+      begin
+        repeat (delay) @(negedge apb_pclk);
+        apb_reset_pulse(1);
+      end
+    join
+
+    // B waits for the flush, then for a free cycle
+    apb_first_access_point();
+    reg_write(ADDR_COEF + 16'(4 * address_b), new_b);
+
+    reg_read(ADDR_COEF + 16'(4 * address_a), data);
+    check(data == old_a || data == new_a,
+          $sformatf("coefficient %0d reads %h after a cancelled write, expected %h or %h", address_a, data,
+                    old_a, new_a));
+    if (data == new_a)
+      note($sformatf("cancelled write of coefficient %0d was performed before the reset", address_a));
+    coef.word[address_a] = data;
+    coef_expect(address_b);
+  endtask
+
+  task automatic test_handshake();
+    Settings   s = make_settings(5'h1E, 64, 3000, 8, 300, 200, 2, 1, 4);
+    bit [31:0] data;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    bit        error;
+    bit        aborted;
+    int        watch [$];
+    int        c;
+
+    // Known words where a stray access would land
+    samples.defaults();
+    watch = '{0, 1, 2, 3, 5, 7, 100, 101, 777, 1024, 2046, 2047};
+    foreach (watch[i])
+      coef_write(watch[i], random_coef(watch[i]));
+    configure(s);
+
+    note("APB reset while a coefficient write waits for its SRAM cycle");
+    planner.frames(3, 2, 4, 1, 0);
+    send_plan();
+    wait_cycles(3 * BEATS);
+    cancelled_write(2, 5, 7);
+    cancelled_write(5, 100, 101);
+    cancelled_write(9, 777, 3);
+    foreach (watch[i])
+      coef_expect(watch[i]);
+    wait_drained();
+    configure(s);
+
+    note("APB reset with the acknowledge up and pix_clk stopped");
+    stop_pix_on_ready = 1;
+    coef_expect(1024);
+    stop_pix_on_ready = 0;
+    check(!pix_clock_run, "pix_clk did not stop");
+    apb_reset_pulse(2);
+    apb_first_access_point();
+    apb_transfer(0, ADDR_COEF + 16'(4 * 2046), 0, data, error, aborted);
+    check(error && apb_last_waits == 127,
+          $sformatf("access with pix_clk stopped after an APB reset: PSLVERR %0d after %0d waits, data %h",
+                    error, apb_last_waits, data));
+    reg_expect(ADDR_APB_STATUS, 32'h3, 32'h7);
+    apb_transfer(0, ADDR_PIX_STATUS, 0, data, error, aborted);
+    check(error && apb_last_waits <= 2,
+          $sformatf("access while BLOCKED: PSLVERR %0d after %0d waits", error, apb_last_waits));
+    reg_expect(ADDR_CTRL, SETTING_RESET[0]);
+    pix_clock_run = 1;
+    apb_status_wait(APB_BLOCKED, 0);
+    apb_status_wait(APB_PIX_READY, 1);
+    reg_expect(ADDR_APB_STATUS, 32'h5, 32'h7);
+    reg_write(ADDR_APB_STATUS, 32'h1 << APB_TIMEOUT);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
+    coef_expect(1024);
+    coef_expect(2046);
+    configure(s);
+
+    note("timeout with pix_clk stopped; the write may still be performed");
+    c = 2047;
+    old_word = coef.word[c];
+    new_word = old_word ^ 32'h00FF00FF;
+    pix_clock_run = 0;
+    #(pix_period);
+    apb_transfer(1, ADDR_COEF + 16'(4 * c), new_word, data, error, aborted);
+    check(error && apb_last_waits == 127,
+          $sformatf("write with pix_clk stopped: PSLVERR %0d after %0d waits", error, apb_last_waits));
+    reg_expect(ADDR_APB_STATUS, 32'h7, 32'h7);
+    apb_transfer(0, ADDR_COEF, 0, data, error, aborted);
+    check(error && apb_last_waits <= 2,
+          $sformatf("access while BLOCKED: PSLVERR %0d after %0d waits", error, apb_last_waits));
+    reg_write(ADDR_APB_STATUS, 32'h1 << APB_TIMEOUT);
+    reg_expect(ADDR_APB_STATUS, 32'h6, 32'h7);
+    pix_clock_run = 1;
+    apb_status_wait(APB_BLOCKED, 0);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
+    reg_read(ADDR_COEF + 16'(4 * c), data);
+    check(data == old_word || data == new_word,
+          $sformatf("coefficient %0d reads %h after a timed-out write, expected %h or %h", c, data, old_word,
+                    new_word));
+    if (data == new_word)
+      note("the timed-out write was performed once pix_clk ran");
+    coef.word[c] = data;
+
+    note("timeout, then a pixel reset clears BLOCKED");
+    pix_clock_run = 0;
+    #(pix_period);
+    apb_transfer(0, ADDR_BLACK_LONG, 0, data, error, aborted);
+    check(error, "read with pix_clk stopped does not end with PSLVERR");
+    reg_expect(ADDR_APB_STATUS, 32'h7, 32'h7);
+    pix_rst_n = 0;
+    repeat (8) @(negedge apb_pclk);
+    reg_expect(ADDR_APB_STATUS, 32'h1, 32'h7);
+    pix_clock_run = 1;
+    pixel_reset_pulse(4);
+    apb_status_wait(APB_PIX_READY, 1);
+    reg_write(ADDR_APB_STATUS, 32'h1 << APB_TIMEOUT);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
+    foreach (watch[i])
+      coef_expect(watch[i]);
+
+    note("the reload after the pixel reset gives output again");
+    wait_cycles(RELOAD_MARGIN);
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // config: registers, commit and settings per frame
+  // --------------------------------------------------------------------------
+
+  task automatic test_config();
+    Settings   first  = make_settings(5'h1E, 64, 2500, 7, 250, 150, 2, 1, 4);
+    Settings   second = make_settings(5'h0C, 256, 1200, 3, 40, 60, 1, 0, 3);
+    Settings   third  = make_settings(5'h10, 300, 100, 0, 9, 9, 3, 1, 5);
+    Settings   fourth = make_settings(5'h1A, 32, 3900, 11, 4095, 4095, 7, 1, 4);
+    bit [31:0] data;
+    bit [15:0] undefined [$];
+    int        first_frame;
+
+    samples.defaults();
+
+    // Reset values, masks and undefined addresses
+    reg_expect(ADDR_ID, ID_VALUE);
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(ADDR_CTRL + 16'(4 * i), SETTING_RESET[i]);
+    reg_expect(ADDR_COMMIT, 0);
+    reg_expect(ADDR_APB_STATUS, 32'h4);
+    reg_expect(ADDR_PIX_STATUS, 0);
+    reg_expect(ADDR_BLACK_LONG, 0);
+    reg_expect(ADDR_BLACK_SHORT, 0);
+    reg_expect(ADDR_ROW_NOISE, 0);
+    for (int i = 0; i < SETTINGS; i++) begin
+      reg_write(ADDR_CTRL + 16'(4 * i), 32'hFFFFFFFF);
+      reg_expect(ADDR_CTRL + 16'(4 * i), SETTING_MASK[i]);
+      reg_write(ADDR_CTRL + 16'(4 * i), 32'h0);
+      reg_expect(ADDR_CTRL + 16'(4 * i), 32'h0);
+    end
+    undefined = '{16'h0028, 16'h003C, 16'h0050, 16'h0100, 16'h1FFC, 16'h4000, 16'hFFFC};
+    foreach (undefined[i]) begin
+      reg_write(undefined[i], 32'hFFFFFFFF, 1);
+      reg_read(undefined[i], data, 1);
+    end
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(ADDR_CTRL + 16'(4 * i), 32'h0);
+    reg_write(ADDR_ID, 32'h12345678);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_BLACK_LONG, 32'hFFFFFFFF);
+    reg_write(ADDR_ROW_NOISE, 32'hFFFFFFFF);
+    reg_expect(ADDR_BLACK_LONG, 0);
+    reg_expect(ADDR_ROW_NOISE, 0);
+    reg_write(ADDR_COMMIT, 32'h0);
+    reg_expect(ADDR_COMMIT, 0);
+
+    // Nothing comes out before the first commit
+    planner.frames(1, 1, 2, 0, 100);
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    // First commit; a second one while it is pending is refused
+    stage(first);
+    commit();
+    reg_expect(ADDR_COMMIT, 32'h3);
+    stage(fourth);
+    commit(1);
+    reg_expect(ADDR_COMMIT, 32'h3);
+    wait_cycles(COMMIT_MARGIN);
+
+    // Ratio 4 to 16 for frame 1, committed while frame 0 streams. Frame 0's
+    // short row 3 runs back-to-back into frame 1's long frame start, and
+    // its short row 4 comes after it.
+    first_frame = planner.frame_counter;
+    planner.frames(4, 2, 3, 1, 0);
+    send_plan();
+    wait_row_start(find_row(first_frame, 0, 2));
+    commit_expect();
+    status_expect();
+    stage(second);
+    commit();
+    commit_expect();
+    stage(fourth);
+    commit(1);
+    wait_row_start(find_row(first_frame + 1, 1, 1));
+    commit_expect();
+    stage(third);
+    wait_row_start(find_row(first_frame + 2, 0, 1));
+    commit();
+    wait_drained();
+    commit_expect();
+    status_expect();
+
+    // APB reset with a commit pending: the old set stays
+    stage(fourth);
+    commit();
+    wait_cycles(COMMIT_MARGIN);
+    apb_reset_pulse(2);
+    apb_first_access_point();
+    apb_status_wait(APB_PIX_READY, 1);
+    reg_expect(ADDR_COMMIT, 0);
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(ADDR_CTRL + 16'(4 * i), SETTING_RESET[i]);
+    wait_cycles(COMMIT_MARGIN);
+    planner.frames(2, 2, 3, 0, 200);
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    // Commit again after the APB reset
+    configure(fourth);
+    planner.frames(2, 2, 3, 0, 150);
+    send_plan();
+    wait_drained();
+    commit_expect();
+    status_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // edges: extremes, row edges, last beats before blanking
+  // --------------------------------------------------------------------------
+
+  task automatic edge_frame(Settings s, int mode, bit blank_rows);
+    samples.mode = mode;
+    configure(s);
+    planner.frames(1, 1, 3, 0, 200);
+    if (blank_rows)
+      foreach (planner.rows[i]) begin
+        planner.rows[i].gap  = planner.rows[i].gap + 40 + rng.below(40);
+        planner.rows[i].junk = rng.below(12);
+      end
+    send_plan();
+    wait_drained();
+  endtask
+
+  task automatic test_edges();
+    samples.defaults();
+    samples.forced_defects  = '{0, 1, 2, 3, 4, 5, 1022, 1023, 1024, 1025, 2042, 2043, 2044, 2045, 2046, 2047};
+    samples.defect_permille = 20;
+
+    edge_frame(make_settings(5'h1E, 64, 3000, 8, 300, 200, 2, 0, 3), DATA_SCENE, 1);
+    edge_frame(make_settings(5'h1C, 511, 0, 0, 0, 4095, 0, 0, 2), DATA_EXTREME, 1);
+    edge_frame(make_settings(5'h10, 257, 4095, 15, 4095, 0, 7, 7, 3), DATA_EXTREME, 0);
+    edge_frame(make_settings(5'h1C, 16, 4000, 10, 1, 1, 1, 0, 1), DATA_RANDOM, 1);
+    edge_frame(make_settings(5'h18, 200, 1000, 1, 50, 2048, 3, 0, 0), DATA_RANDOM, 0);
+    edge_frame(make_settings(5'h14, 1, 2048, 12, 2000, 7, 4, 0, 2047), DATA_SCENE, 1);
+    status_expect();
+    row_noise_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // black: pedestal, row offsets and the frame update
+  // --------------------------------------------------------------------------
+
+  task automatic black_frame(int ob_rows, int active_rows);
+    planner.frames(1, ob_rows, active_rows, 0, 100);
+    send_plan();
+    wait_drained();
+    black_expect(0);
+    black_expect(1);
+    row_noise_expect();
+  endtask
+
+  task automatic test_black();
+    bit [31:0] data;
+    int        level;
+    int        reference;
+
+    samples.defaults();
+    samples.mode            = DATA_DARK;
+    samples.pedestal        = 120;
+    samples.offset_span     = 6;
+    samples.defect_permille = 0;
+
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 64, 0, 1, 3));
+    for (int f = 0; f < 3; f++)
+      black_frame(2, 3);
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 64, 1, 1, 3));
+    for (int f = 0; f < 2; f++)
+      black_frame(2, 3);
+
+    // Converged on the pedestal
+    for (int e = 0; e < 2; e++) begin
+      reg_read(e ? ADDR_BLACK_SHORT : ADDR_BLACK_LONG, data);
+      level     = int'($signed(data[15:0]));
+      reference = int'($signed(data[31:16]));
+      check(reference >= samples.pedestal - 4 && reference <= samples.pedestal + 4,
+            $sformatf("exposure %0d reference %0d after five frames, pedestal %0d", e, reference, samples.pedestal));
+      check(level >= samples.pedestal - 4 && level <= samples.pedestal + 4,
+            $sformatf("exposure %0d black level %0d after five frames, pedestal %0d", e, level, samples.pedestal));
+    end
+
+    // Known row offsets, one beyond the clip window
+    samples.use_fixed_offset = 1;
+    samples.fixed_offset     = 40;
+    black_frame(2, 2);
+    samples.fixed_offset     = -90;
+    black_frame(2, 2);
+    samples.use_fixed_offset = 0;
+
+    // A brighter scene, sixteen measured rows, then too few OB rows
+    samples.mode     = DATA_SCENE;
+    samples.pedestal = 300;
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 400, 0, 7, 2));
+    black_frame(16, 2);
+    black_frame(3, 2);
+
+    // A long row 32 cycles after the last measured one uses the new values
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 400, 0, 0, 2));
+    samples.pedestal = 40;
+    planner.frames(1, 1, 2, 0, 100);
+    foreach (planner.rows[i])
+      if (!planner.rows[i].short_row && planner.rows[i].index == 1)
+        planner.rows[i].gap = UPDATE_GAP - 1;
+    send_plan();
+    wait_drained();
+    black_expect(0);
+    black_expect(1);
+
+    // The remaining update steps and eight measured rows
+    configure(make_settings(5'h1C, 64, 3000, 5, 300, 400, 5, 3, 2));
+    samples.pedestal = 500;
+    black_frame(8, 1);
+    configure(make_settings(5'h0C, 64, 3000, 9, 300, 400, 6, 0, 2));
+    samples.pedestal = 20;
+    black_frame(1, 2);
+    black_frame(1, 2);
+
+    // One OB row where two are measured, in a frame of four rows
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 400, 0, 1, 3));
+    black_frame(1, 3);
+
+    // Pixel resets just after the last measured row, while its update is
+    // being formed
+    for (int delay = 1; delay <= 13; delay += 4) begin
+      int first_frame = planner.frame_counter;
+      planner.frames(1, 2, 2, 0, 0);
+      send_plan();
+      wait_row_start(find_row(first_frame, 1, 0));
+      wait_cycles(delay);
+      pixel_reset_pulse(3);
+      wait_drained();
+      apb_status_wait(APB_PIX_READY, 1);
+      wait_cycles(RELOAD_MARGIN);
+      black_frame(2, 2);
+    end
+
+    // The states move with BLACK_EN and ROWNOISE_EN clear
+    configure(make_settings(5'h10, 64, 3000, 8, 300, 400, 2, 2, 2));
+    black_frame(4, 2);
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 400, 2, 2, 2));
+    black_frame(4, 2);
+    black_frame(4, 2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // banks: pairing across frame boundaries, missing long rows
+  // --------------------------------------------------------------------------
+
+  task automatic test_banks();
+    Settings s = make_settings(5'h1E, 80, 2000, 6, 300, 200, 2, 1, 5);
+    int      last_long;
+
+    samples.defaults();
+    configure(s);
+
+    note("back-to-back frames, the interleave running across each boundary");
+    planner.frames(3, 2, 5, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    note("vertical blanking after the last long row, then between the last two short rows");
+    planner.frames(1, 2, 4, 0, 400);
+    last_long = -1;
+    foreach (planner.rows[i])
+      if (!planner.rows[i].short_row)
+        last_long = i;
+    planner.rows[last_long + 1].gap = planner.rows[last_long + 1].gap + 1500;
+    send_plan();
+    planner.frames(1, 2, 4, 0, 400);
+    planner.rows[planner.rows.size() - 1].gap = planner.rows[planner.rows.size() - 1].gap + 2000;
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    note("last two short rows back-to-back, with no empty slot between them");
+    planner.frames(1, 2, 4, 0, 400);
+    planner.rows[planner.rows.size() - 1].gap = 0;
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    note("overlapping frames after the blanked ones");
+    planner.frames(3, 1, 3, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    note("a short row with no long row");
+    planner.frames(1, 2, 3, 0, 300, 1);
+    send_plan();
+    wait_drained();
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h1);
+    status_expect();
+
+    note("long rows running two slots ahead overwrite the banks first");
+    planner.frames(1, 2, 3, 0, 300, 0, 2);
+    send_plan();
+    wait_drained();
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h1);
+    planner.frames(2, 2, 3, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // status: sticky bits, broken rows and recovery
+  // --------------------------------------------------------------------------
+
+  task automatic test_status();
+    Settings   s = make_settings(5'h1E, 64, 3000, 8, 300, 200, 2, 1, 3);
+    row_plan_t p;
+    bit [31:0] data;
+
+    samples.defaults();
+
+    note("rows before the first commit set nothing");
+    planner.frames(1, 1, 2, 0, 100, 1);
+    planner.rows[planner.rows.size() - 1].length = 100;
+    send_plan();
+    wait_drained();
+    reg_expect(ADDR_PIX_STATUS, 0);
+
+    configure(s);
+    planner.frames(1, 1, 3, 0, 100);
+    send_plan();
+    wait_drained();
+    reg_expect(ADDR_PIX_STATUS, 32'h30);
+
+    note("adc_valid low within the last short row");
+    planner.frames(1, 1, 3, 0, 100);
+    planner.rows[planner.rows.size() - 1].length = 150;
+    send_plan();
+    wait_drained();
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h0);
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h2);
+    status_expect();
+
+    note("a row start before the row's 264 beats");
+    planner.frames(1, 1, 3, 0, 100);
+    p = plan_row(planner.frame_counter, 1, 9, 1, 0);
+    p.length = 200;
+    planner.rows.push_back(p);
+    p.length = BEATS;
+    planner.rows.push_back(p);
+    send_plan();
+    wait_drained();
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h2);
+    status_expect();
+
+    note("a clear served while row starts arrive on every cycle");
+    p = plan_row(planner.frame_counter, 1, 20, 1, 0);
+    p.length = 1;
+    p.gap    = 0;
+    for (int i = 0; i < 700; i++)
+      planner.rows.push_back(p);
+    send_plan();
+    wait_cycles(100);
+    reg_write(ADDR_PIX_STATUS, 32'h2);
+    reg_read(ADDR_PIX_STATUS, data);
+    check(data[STATUS_ROW_ERROR], "ROW_ERROR clear wins against row errors on every cycle");
+    wait_drained();
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h3);
+
+    note("reserved A1 bit reads 0");
+    reg_write(ADDR_PIX_STATUS, 32'h1 << STATUS_RN_SATURATED);
+    status_expect(32'hFFFFFFFF);
+
+    note("LONG_MISSING, kept by a write of 0 and cleared by a write of 1");
+    planner.frames(1, 1, 3, 0, 100, 1);
+    send_plan();
+    wait_drained();
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h2);
+    status_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h1);
+    status_expect(32'hFFFFFFFF);
+
+    note("recovery: clean frames leave both bits clear");
+    planner.frames(2, 1, 3, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect(32'hFFFFFFFF);
+    row_noise_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // golden: vectors written by the reference model
+  // --------------------------------------------------------------------------
+
+  task automatic test_golden();
+    string      folder = "tests/cases/golden";
+    bit [31:0]  sizes  [3];
+    bit [47:0]  config_line;
+    bit [199:0] adc_line;
+    bit [131:0] expected_line;
+    int         file;
+    int         count;
+    adc_beat_t  b;
+
+    file = $fopen({folder, "/sizes.hex"}, "r");
+    if (file == 0) begin
+      fail("golden vectors are missing");
+      return;
+    end
+    for (int i = 0; i < 3; i++)
+      if ($fscanf(file, "%h", sizes[i]) != 1)
+        fail("sizes.hex is short");
+    $fclose(file);
+    note($sformatf("golden: %0d writes, %0d ADC cycles, %0d beats", sizes[0], sizes[1], sizes[2]));
+
+    file = $fopen({folder, "/config.hex"}, "r");
+    for (int i = 0; i < sizes[0]; i++) begin
+      count = $fscanf(file, "%h", config_line);
+      reg_write(config_line[47:32], config_line[31:0]);
+    end
+    $fclose(file);
+    wait_cycles(200);
+
+    file = $fopen({folder, "/expected.hex"}, "r");
+    for (int i = 0; i < sizes[2]; i++) begin
+      count = $fscanf(file, "%h", expected_line);
+      golden_expected.push_back(expected_line);
+    end
+    $fclose(file);
+    golden_mode = 1;
+
+    file = $fopen({folder, "/adc.hex"}, "r");
+    for (int i = 0; i < sizes[1]; i++) begin
+      count = $fscanf(file, "%h", adc_line);
+      b.valid       = adc_line[196];
+      b.row_start   = adc_line[195];
+      b.frame_start = adc_line[194];
+      b.short_row   = adc_line[193];
+      b.ob          = adc_line[192];
+      b.reset_bus   = adc_line[191:96];
+      b.signal_bus  = adc_line[95:0];
+      adc_queue.push_back(b);
+      if (adc_queue.size() > 4096)
+        wait_queue_below(2048);
+    end
+    $fclose(file);
+    wait_drained(200);
+    check(golden_expected.size() == 0, $sformatf("%0d golden beats never came out", golden_expected.size()));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : watchdog
+    real limit_us;
+    wait (setup_done);
+    if (!$value$plusargs("limit_us=%f", limit_us))
+      limit_us = 4000.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run exceeds %0.0f us", limit_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    bit [63:0] seed_arg;
+    real       period;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed_arg))
+      seed = seed_arg;
+    else
+      seed = 64'd20250 + test_name.len() * 7919 + test_name[0];
+    if ($value$plusargs("period_ns=%f", period))
+      pix_period = period;
+    else
+      pix_period = 7.142;
+    apb_period = 20.0;
+    rng        = new(seed);
+    noise      = new(seed ^ 64'h0123456789ABCDEF);
+    apb_phase  = 1.0 + rng.below(17000) / 1000.0;
+
+    coef           = new();
+    planner        = new();
+    samples        = new(seed);
+    send_serial    = 0;
+    sent_serial    = 0;
+    model          = new(coef);
+    model.trace    = $test$plusargs("trace");
+    commit_set     = new();
+    commit_valid   = 0;
+    for (int i = 0; i < SETTINGS; i++)
+      staging[i] = SETTING_RESET[i];
+    cycle              = 0;
+    errors             = 0;
+    error_prints       = 0;
+    checks             = 0;
+    latency_reference  = -1;
+    latency_min        = 1000;
+    latency_max        = -1;
+    beats_checked      = 0;
+    beat_errors        = 0;
+    last_line_start    = -1;
+    rate_enable        = 0;
+    rate_min           = 1 << 30;
+    rate_max           = 0;
+    rate_count         = 0;
+    golden_mode        = 0;
+    golden_checked     = 0;
+    capture_active     = 0;
+    model_in_reset     = 1;
+    last_row_drive     = 0;
+    beats_popped       = 0;
+    pix_clock_run      = 1;
+    stop_pix_on_ready  = 0;
+    request_serial     = 0;
+    done_serial        = 0;
+
+    test_mode   = 0;
+    scan_en     = 0;
+    scan_in     = 0;
+    pix_rst_n   = 0;
+    apb_presetn = 0;
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_paddr   = 0;
+    apb_pwdata  = 0;
+    adc_valid         = 0;
+    adc_row_start     = 0;
+    adc_frame_start   = 0;
+    adc_short         = 0;
+    adc_ob_row        = 0;
+    adc_reset_sample  = 0;
+    adc_signal_sample = 0;
+
+    $display("NOTE  test %s, seed %0d, pix_clk %0.3f ns", test_name, seed, pix_period);
+    setup_done = 1;
+    initial_resets();
+
+    case (test_name)
+      "workload":  test_workload();
+      "coef":      test_coef();
+      "resets":    test_resets();
+      "handshake": test_handshake();
+      "config":    test_config();
+      "edges":     test_edges();
+      "black":     test_black();
+      "banks":     test_banks();
+      "status":    test_status();
+      "golden":    test_golden();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_drained(4 * BEATS);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    foreach (model.issues[i])
+      fail({"bench: ", model.issues[i]});
+    if (observed.size() > 0)
+      fail($sformatf("%0d output beats never matched", observed.size()));
+    if (model.expected.size() > 0)
+      fail($sformatf("%0d expected beats never came out", model.expected.size()));
+    if (beats_checked == 0)
+      fail("no output beat was checked");
+
+    $display("NOTE  rows processed %0d, merged %0d, without long row %0d, discarded %0d",
+             model.rows_processed, model.rows_merged, model.rows_missing, model.rows_discarded);
+    $display("NOTE  beats checked %0d, beat mismatches %0d, checks %0d, errors %0d, cycles %0d",
+             beats_checked, beat_errors, checks, errors, cycle);
+    if (test_name == "workload" && rate_count > 0)
+      $display("FIGURE row_cycles %0d", rate_max / 2);
+    if (latency_max >= 0)
+      $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max != latency_min && latency_max >= 0)
+      fail($sformatf("latency varies from %0d to %0d", latency_min, latency_max));
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d above %0d", latency_max, LATENCY_LIMIT));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
