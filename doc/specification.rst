@@ -121,8 +121,9 @@ The gain field of the coefficient word is 14 bits wide in unsigned Q2.12
 format, so 4,096 is a gain of 1.0 and the largest gain is just under 4.0. The
 lanes use its upper ``G`` bits. ``G`` is fixed at synthesis between 10 and 14,
 and the lower ``14 - G`` bits of the field are ignored. The product ``x * g``
-then needs ``14 + G`` bits. ``G`` was set to 12 after the first synthesis (the
-run record of the trial netlist gives the cell counts).
+then needs ``14 + G`` bits. ``G`` is 10 (``cdfe_pkg::GAIN_WIDTH``), the width
+that comes nearest the planned cell count. The run record of the trial netlist
+gives the counts at 10, 12 and 14 bits.
 
 4 Estimator
 ===========

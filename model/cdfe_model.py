@@ -26,6 +26,7 @@ OB_ROWS_LOG2_MAX   = 4
 GAIN_FIELD_BITS    = 14
 GAIN_ONE           = 4096
 GAIN_WIDTHS        = range(10, 15)
+GAIN_WIDTH         = 10
 
 ADDRESS_ID          = 0x0000
 ADDRESS_CTRL        = 0x0004
@@ -361,7 +362,7 @@ class Row:
 # ============================================================================
 
 class ColumnFrontEnd:
-    def __init__(self, settings=None, coefficients=None, gain_width=12):
+    def __init__(self, settings=None, coefficients=None, gain_width=GAIN_WIDTH):
         if gain_width not in GAIN_WIDTHS:
             raise ValueError("gain width must be 10 to 14")
         self.gain_width = gain_width

@@ -245,7 +245,7 @@ def expected_lines(beats):
     return lines
 
 
-def golden_files(gain_width=12):
+def golden_files(gain_width=cdfe.GAIN_WIDTH):
     rng = random.Random(SEED)
     coefficients = make_coefficients(rng)
     writes = apb_writes(coefficients)
@@ -267,7 +267,7 @@ def golden_files(gain_width=12):
 def main():
     parser = argparse.ArgumentParser(description="Write or check the CDFE golden vectors.")
     parser.add_argument("--output", type=Path, default=OUTPUT_DIRECTORY)
-    parser.add_argument("--gain-width", type=int, default=12)
+    parser.add_argument("--gain-width", type=int, default=cdfe.GAIN_WIDTH)
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing them")
     arguments = parser.parse_args()

@@ -12,7 +12,7 @@ package cdfe_pkg;
   localparam int ACTIVE_BEATS  = 256;
   localparam int ROW_BEATS     = OB_BEATS + ACTIVE_BEATS;
   localparam int ROW_INDEX_WIDTH = 11;
-  localparam int GAIN_WIDTH    = 12;
+  localparam int GAIN_WIDTH    = 10;
 
   // Coefficient word fields
   localparam int COEF_GAIN_LSB   = 0;

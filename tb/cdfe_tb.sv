@@ -326,6 +326,12 @@ module cdfe_tb;
   // Formatter monitor
   // ==========================================================================
 
+  // A reset pulse shorter than a clock period still clears the design
+  bit pix_reset_seen = 0;
+
+  always @(negedge pix_rst_n)
+    pix_reset_seen = 1;
+
   function automatic void monitor_output();
     seen_t s;
     bit [3:0] markers;
@@ -339,6 +345,11 @@ module cdfe_tb;
       last_pixel      = 0;
       last_line_start = -1;
       return;
+    end
+
+    if (pix_reset_seen) begin
+      last_pixel      = 0;
+      last_line_start = -1;
     end
 
     if (fmt_valid !== 1'b1) begin
@@ -463,6 +474,7 @@ module cdfe_tb;
   // ADC capture into the model
   // ==========================================================================
 
+
   function automatic void store_beat();
     for (int i = 0; i < LANES; i++) begin
       capture_row.reset_sample[8*capture_row.beats + i]  = int'(adc_reset_sample[12*i +: 12]);
@@ -483,7 +495,8 @@ module cdfe_tb;
   endfunction
 
   function automatic void capture_adc();
-    if (!pix_rst_n) begin
+    if (!pix_rst_n || pix_reset_seen) begin
+      pix_reset_seen = 0;
       if (!model_in_reset) begin
         if (capture_active)
           model.complete_row(capture_ctx, capture_row, cycle);
@@ -491,7 +504,8 @@ module cdfe_tb;
         capture_active = 0;
         model_in_reset = 1;
       end
-      return;
+      if (!pix_rst_n)
+        return;
     end
     if (model_in_reset) begin
       model_in_reset = 0;
@@ -1126,13 +1140,27 @@ module cdfe_tb;
     status_expect();
     black_expect(0);
     black_expect(1);
+
+    // A pixel reset pulse too short for the APB side to see still reloads
+    @(negedge pix_clk);
+    #(pix_period / 8.0);
+    pix_rst_n = 0;
+    #(pix_period / 4.0);
+    pix_rst_n = 1;
+    apb_status_wait(APB_PIX_READY, 1);
+    wait_cycles(RELOAD_MARGIN);
+    status_expect();
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
   endtask
 
   // --------------------------------------------------------------------------
   // handshake: one-sided resets and timeouts on the access handshake
   // --------------------------------------------------------------------------
 
-  task automatic cancelled_write(int delay, int address_a, int address_b);
+  task automatic cancelled_write(int delay, int low_cycles, int address_a, int address_b);
     bit [31:0] data;
     bit [31:0] old_a;
     bit [31:0] new_a;
@@ -1157,7 +1185,7 @@ module cdfe_tb;
       end
       begin
         repeat (delay) @(negedge apb_pclk);
-        apb_reset_pulse(1);
+        apb_reset_pulse(low_cycles);
       end
     join
 
@@ -1165,13 +1193,11 @@ module cdfe_tb;
     apb_first_access_point();
     reg_write(ADDR_COEF + 16'(4 * address_b), new_b);
 
+    // The write reached the pixel side after the row's free cycles, and its
+    // request fell long before the next ones, so it was never performed
     reg_read(ADDR_COEF + 16'(4 * address_a), data);
-    check(data == old_a || data == new_a,
-          $sformatf("coefficient %0d reads %h after a cancelled write, expected %h or %h", address_a, data,
-                    old_a, new_a));
-    if (data == new_a)
-      note($sformatf("cancelled write of coefficient %0d was performed before the reset", address_a));
-    coef.word[address_a] = data;
+    check(data == old_a, $sformatf("coefficient %0d reads %h after a cancelled write, expected %h",
+                                   address_a, data, old_a));
     coef_expect(address_b);
   endtask
 
@@ -1196,9 +1222,13 @@ module cdfe_tb;
     planner.frames(3, 2, 4, 1, 0);
     send_plan();
     wait_cycles(3 * BEATS);
-    cancelled_write(2, 5, 7);
-    cancelled_write(5, 100, 101);
-    cancelled_write(9, 777, 3);
+    cancelled_write(2, 1, 5, 7);
+    cancelled_write(5, 1, 100, 101);
+    cancelled_write(9, 1, 777, 3);
+
+    // The request falls just before the row's free cycles and the flush
+    // comes only after them, so only the fall of the request can cancel it
+    cancelled_write(int'(200.0 * pix_period / apb_period), int'(120.0 * pix_period / apb_period) + 2, 1, 2);
     foreach (watch[i])
       coef_expect(watch[i]);
     wait_drained();

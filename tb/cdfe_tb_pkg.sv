@@ -16,7 +16,7 @@ package cdfe_tb_pkg;
   localparam int ACTIVE_BEATS  = 256;
   localparam int COLUMNS       = 2048;
   localparam int OB_COLUMNS    = 64;
-  localparam int GAIN_BITS     = 12;
+  localparam int GAIN_BITS     = cdfe_pkg::GAIN_WIDTH;
   localparam int LATENCY       = 20;
   localparam int LATENCY_LIMIT = 22;
 
