@@ -275,6 +275,12 @@ next table.
    coefficient write between a row's long and short reads  each exposure uses the word read at its own prefetch
    ======================================================  ================================================================
 
+The timeout of 128 ``apb_pclk`` cycles (2.56 us) covers the longest wait for
+a free coefficient cycle, one row of 264 ``pix_clk`` cycles plus the
+synchronisers, only while ``pix_clk`` runs at 105 MHz or more. At a slower
+pixel clock, a coefficient access made while rows stream at full rate can time
+out, so software then makes its accesses in blanking.
+
 The APB side sees the pixel domain's reset through a two-stage synchroniser,
 so it sees a reset and its end two to three ``apb_pclk`` cycles late. An
 access that ends its wait in the 128th cycle of its access phase carries

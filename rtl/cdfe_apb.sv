@@ -126,7 +126,9 @@ module cdfe_apb (
   logic            is_undefined;
 
   assign word  = paddr[15:2];
-  assign setup = psel & ~penable & (transfer_state == TRANSFER_IDLE);
+  // An access phase seen while idle had its setup phase in reset, and is
+  // taken as a late setup, one wait state later.
+  assign setup = psel & (transfer_state == TRANSFER_IDLE);
 
   assign is_apb_register = (word <= WORD_APB_STATUS);
   assign is_pix_register = (word[13:2] == WORD_PIX_STATUS[13:2]);
