@@ -187,8 +187,8 @@ module cdfe_apb (
 
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_ctrl <= {CONFIG_RESET.defect_en, CONFIG_RESET.rownoise_en, CONFIG_RESET.black_en,
-                       CONFIG_RESET.badcol_en, CONFIG_RESET.coef_en};
+      staging_ctrl <= {RESET_DEFECT_EN, RESET_ROWNOISE_EN, RESET_BLACK_EN,
+                       RESET_BADCOL_EN, RESET_COEF_EN};
     end else begin
       staging_ctrl <= pwdata[4:0];
     end
@@ -196,7 +196,7 @@ module cdfe_apb (
 
   always_ff @(posedge merge_ratio_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_ratio <= CONFIG_RESET.ratio;
+      staging_ratio <= RESET_RATIO;
     end else begin
       staging_ratio <= pwdata[8:0];
     end
@@ -204,8 +204,8 @@ module cdfe_apb (
 
   always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_knee        <= CONFIG_RESET.knee;
-      staging_blend_shift <= CONFIG_RESET.blend_shift;
+      staging_knee        <= RESET_KNEE;
+      staging_blend_shift <= RESET_BLEND_SHIFT;
     end else begin
       staging_knee        <= pwdata[11:0];
       staging_blend_shift <= pwdata[19:16];
@@ -214,7 +214,7 @@ module cdfe_apb (
 
   always_ff @(posedge defect_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_threshold <= CONFIG_RESET.defect_threshold;
+      staging_threshold <= RESET_DEFECT_THRESHOLD;
     end else begin
       staging_threshold <= pwdata[11:0];
     end
@@ -222,7 +222,7 @@ module cdfe_apb (
 
   always_ff @(posedge rownoise_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_clip <= CONFIG_RESET.rownoise_clip;
+      staging_clip <= RESET_ROWNOISE_CLIP;
     end else begin
       staging_clip <= pwdata[11:0];
     end
@@ -230,8 +230,8 @@ module cdfe_apb (
 
   always_ff @(posedge black_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_black_shift  <= CONFIG_RESET.black_shift;
-      staging_ob_rows_log2 <= CONFIG_RESET.ob_rows_log2;
+      staging_black_shift  <= RESET_BLACK_SHIFT;
+      staging_ob_rows_log2 <= RESET_OB_ROWS_LOG2;
     end else begin
       staging_black_shift  <= pwdata[2:0];
       staging_ob_rows_log2 <= pwdata[6:4];
@@ -240,7 +240,7 @@ module cdfe_apb (
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staging_active_rows <= CONFIG_RESET.active_rows;
+      staging_active_rows <= RESET_ACTIVE_ROWS;
     end else begin
       staging_active_rows <= pwdata[10:0];
     end

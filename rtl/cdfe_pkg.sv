@@ -36,20 +36,36 @@ package cdfe_pkg;
     logic [10:0] active_rows;
   } config_t;
 
-  localparam config_t CONFIG_RESET = '{
-    coef_en:          1'b0,
-    badcol_en:        1'b1,
-    black_en:         1'b1,
-    rownoise_en:      1'b1,
-    defect_en:        1'b1,
-    ratio:            9'd64,
-    knee:             12'd3072,
-    blend_shift:      4'd9,
-    defect_threshold: 12'd256,
-    rownoise_clip:    12'd128,
-    black_shift:      3'd2,
-    ob_rows_log2:     3'd3,
-    active_rows:      11'd1536
+  // Reset values, one constant a field, since Icarus takes no member of a
+  // struct constant
+  localparam logic        RESET_COEF_EN           = 1'b0;
+  localparam logic        RESET_BADCOL_EN         = 1'b1;
+  localparam logic        RESET_BLACK_EN          = 1'b1;
+  localparam logic        RESET_ROWNOISE_EN       = 1'b1;
+  localparam logic        RESET_DEFECT_EN         = 1'b1;
+  localparam logic [8:0]  RESET_RATIO             = 9'd64;
+  localparam logic [11:0] RESET_KNEE              = 12'd3072;
+  localparam logic [3:0]  RESET_BLEND_SHIFT       = 4'd9;
+  localparam logic [11:0] RESET_DEFECT_THRESHOLD  = 12'd256;
+  localparam logic [11:0] RESET_ROWNOISE_CLIP     = 12'd128;
+  localparam logic [2:0]  RESET_BLACK_SHIFT       = 3'd2;
+  localparam logic [2:0]  RESET_OB_ROWS_LOG2      = 3'd3;
+  localparam logic [10:0] RESET_ACTIVE_ROWS       = 11'd1536;
+
+  localparam config_t CONFIG_RESET = {
+    RESET_COEF_EN,
+    RESET_BADCOL_EN,
+    RESET_BLACK_EN,
+    RESET_ROWNOISE_EN,
+    RESET_DEFECT_EN,
+    RESET_RATIO,
+    RESET_KNEE,
+    RESET_BLEND_SHIFT,
+    RESET_DEFECT_THRESHOLD,
+    RESET_ROWNOISE_CLIP,
+    RESET_BLACK_SHIFT,
+    RESET_OB_ROWS_LOG2,
+    RESET_ACTIVE_ROWS
   };
 
 endpackage
