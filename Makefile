@@ -7,13 +7,13 @@ SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
 
-.PHONY: test model-test golden golden-check function early
+.PHONY: test model-test golden golden-check function reset-check early
 
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
 
-test: model-test golden-check function place check-floorplan early
+test: model-test golden-check reset-check function place check-floorplan early
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
@@ -23,6 +23,9 @@ golden:
 
 golden-check:
 	python3 model/make_golden.py --check
+
+reset-check:
+	scripts/reset_check.sh
 
 function:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
