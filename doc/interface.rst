@@ -110,9 +110,11 @@ An access to an undefined address ends with PSLVERR, reads 0 and writes
 nothing. A write to a read-only register is ignored without error.
 
 While the APB domain is in reset, ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are 0. The first access that can complete is one whose
-access phase begins on the third rising edge of ``apb_pclk`` after
-``apb_presetn`` rises.
+``apb_prdata`` are 0. The APB domain leaves reset on the second rising edge of
+``apb_pclk`` after ``apb_presetn`` rises. An access whose setup phase is
+sampled on the third edge or later completes as usual. One whose setup phase
+is sampled on the second edge, while the domain is still in reset, is taken in
+its access phase and completes one wait state later.
 
 5 Registers
 ===========

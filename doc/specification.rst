@@ -418,7 +418,8 @@ The access and commit handshakes are four-phase. The APB side raises a request
 only while the synchronised acknowledge is low. The pixel side acts once, on
 the request's rising edge, raises the acknowledge when done, and lowers it
 after the request falls. An access that the pixel side has seen but not yet
-performed is cancelled if its request falls.
+performed is cancelled if its request falls, so a request whose fall the
+pixel side sees before the next free SRAM edge is never performed.
 
 After either reset, the APB side performs a flush before any access or
 commit. It holds both requests low and raises the flush request. The pixel

@@ -134,6 +134,23 @@ module cdfe_tb;
     end
   end
 
+  // Last rising edge of each clock, to place pulses between edges
+  realtime pix_rise_time = 0;
+  realtime apb_rise_time = 0;
+
+  always @(posedge pix_clk)
+    pix_rise_time = $realtime;
+
+  always @(posedge apb_pclk)
+    apb_rise_time = $realtime;
+
+  function automatic realtime next_pix_rise(realtime after);
+    realtime edge_time = pix_rise_time;
+    while (edge_time <= after)
+      edge_time += pix_period;
+    return edge_time;
+  endfunction
+
   // Rising edges of pix_clk since pix_rst_n rose, to find the first beat
   // that the port may accept
   int pix_edges;
@@ -174,6 +191,7 @@ module cdfe_tb;
   Planner      planner;
   SampleSource samples;
   longint      last_row_drive;
+  realtime     last_row_drive_time;
 
   function automatic adc_beat_t idle_beat();
     adc_beat_t b;
@@ -547,8 +565,10 @@ module cdfe_tb;
     end else begin
       b = idle_beat();
     end
-    if (b.valid && b.row_start)
-      last_row_drive = cycle;
+    if (b.valid && b.row_start) begin
+      last_row_drive      = cycle;
+      last_row_drive_time = $realtime;
+    end
     adc_valid         = b.valid;
     adc_row_start     = b.row_start;
     adc_frame_start   = b.frame_start;
@@ -781,16 +801,14 @@ module cdfe_tb;
     reg_expect(ADDR_PIX_STATUS, model.status_word(), mask);
   endtask
 
+  // Both registers show the states whatever BLACK_EN and ROWNOISE_EN are
   task automatic black_expect(int e);
-    bit [31:0] expected = model.black_word(e, cycle);
-    bit [31:0] mask     = model.shadow[e].black_en() ? 32'hFFFFFFFF : 32'hFFFF0000;
-    reg_expect(e ? ADDR_BLACK_SHORT : ADDR_BLACK_LONG, expected, mask);
+    reg_expect(e ? ADDR_BLACK_SHORT : ADDR_BLACK_LONG, model.black_word(e, cycle));
   endtask
 
   task automatic row_noise_expect();
-    bit [31:0] expected = {16'b0, 16'(model.row_noise)};
-    if (model.row_noise_known && model.shadow[0].rownoise_en() && model.shadow[1].rownoise_en())
-      reg_expect(ADDR_ROW_NOISE, expected, 32'h0000FFFF);
+    if (model.row_noise_known)
+      reg_expect(ADDR_ROW_NOISE, {16'b0, 16'(model.row_noise)});
   endtask
 
   task automatic apb_status_wait(int bit_index, bit value, int limit = 400);
@@ -835,6 +853,12 @@ module cdfe_tb;
     wait_cycles(settle);
   endtask
 
+  task automatic estimator_expect();
+    black_expect(0);
+    black_expect(1);
+    row_noise_expect();
+  endtask
+
   task automatic commit_expect();
     int state = model.commit_pending(cycle);
     if (state != 2)
@@ -854,23 +878,34 @@ module cdfe_tb;
     pix_rst_n = 1;
   endtask
 
-  task automatic apb_reset_pulse(int low_cycles);
-    @(negedge apb_pclk);
-    #(apb_period / 4.0);
-    apb_presetn = 0;
+  function automatic void apb_reset_model();
     model.apb_reset(cycle);
     for (int i = 0; i < SETTINGS; i++)
       staging[i] = SETTING_RESET[i];
     commit_valid = 0;
+  endfunction
+
+  // Asserted at once, released a quarter period after a falling edge
+  task automatic apb_reset_now(int low_cycles);
+    apb_presetn = 0;
+    apb_reset_model();
     repeat (low_cycles) @(negedge apb_pclk);
     #(apb_period / 4.0);
     apb_presetn = 1;
   endtask
 
-  // Called just after the reset rises, a quarter period after a falling
-  // edge. The next transfer then shows its setup phase on the third rising
-  // edge, so that its access phase begins there. The request is posted off
-  // the falling edge to keep it clear of the master's own wake-up.
+  task automatic apb_reset_pulse(int low_cycles);
+    @(negedge apb_pclk);
+    #(apb_period / 4.0);
+    apb_reset_now(low_cycles);
+  endtask
+
+  // A transfer posted just after the reset rises has its setup phase
+  // sampled on the second rising edge, still in reset, and its access
+  // phase on the third. One posted after this task has its setup phase
+  // sampled on the third edge and completes on the fourth with no wait.
+  // Requests are posted off the falling edge to keep them clear of the
+  // master's own wake-up.
   task automatic apb_first_access_point();
     @(negedge apb_pclk);
     #(apb_period / 4.0);
@@ -934,6 +969,7 @@ module cdfe_tb;
     wait_drained();
     $display("FIGURE power_to_ns %0d", longint'($realtime));
     status_expect();
+    estimator_expect();
     check(rate_count >= 20, $sformatf("only %0d output row intervals measured", rate_count));
     check(rate_min == rate_max, $sformatf("output row intervals vary from %0d to %0d", rate_min, rate_max));
   endtask
@@ -1116,6 +1152,23 @@ module cdfe_tb;
     wait_drained();
     status_expect();
 
+    // Setup phase sampled in reset, access phase on the third edge. Each
+    // must complete, an APB register and a pixel-domain one alike.
+    note("accesses with the setup phase sampled in APB reset");
+    apb_reset_pulse(2);
+    reg_expect(ADDR_ID, ID_VALUE);
+    note($sformatf("access phase on the third edge after the APB reset: %0d wait states", apb_last_waits));
+    apb_reset_pulse(1);
+    reg_write(ADDR_MERGE, 32'h00050ABC);
+    reg_expect(ADDR_MERGE, 32'h00050ABC);
+    apb_reset_pulse(3);
+    status_expect();
+    note($sformatf("pixel-domain access phase on the third edge: %0d wait states", apb_last_waits));
+    apb_reset_pulse(2);
+    coef_write(300, 32'h5A5A4321);
+    coef_expect(300);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
+
     // The pixel domain keeps its sets through the APB reset
     planner.frames(1, 2, 4, 0, 0);
     send_plan();
@@ -1154,6 +1207,94 @@ module cdfe_tb;
     send_plan();
     wait_drained();
     status_expect();
+
+    // Pulses that the APB side's reset synchroniser misses, from a fraction
+    // of a cycle to one whole pix_clk cycle. Only the serving flag tells the
+    // APB side to flush, and the accesses after each must complete.
+    note("pixel reset pulses that the APB side's reset synchroniser misses");
+    coef_write(17, 32'h3C0F1234);
+    coef_write(1800, 32'hC3F04DCB);
+    pixel_reset_between_apb_edges(0.4, 0);
+    missed_reset_accesses('{17, 1800});
+    pixel_reset_between_apb_edges(pix_period / 2.0, 0);
+    missed_reset_accesses('{1800, 17});
+    pixel_reset_between_apb_edges(pix_period - 0.6, 1);
+    missed_reset_accesses('{17, 1800});
+    wait_cycles(RELOAD_MARGIN);
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+    wait_drained();
+    status_expect();
+    estimator_expect();
+
+    // With test_mode set the reset inputs act directly, and both domains
+    // work as soon as they rise
+    note("test_mode set");
+    pix_rst_n   = 0;
+    apb_presetn = 0;
+    apb_reset_model();
+    wait_cycles(4);
+    test_mode = 1;
+    wait_cycles(4);
+    #(pix_period / 4.0);
+    pix_rst_n = 1;
+    @(negedge apb_pclk);
+    #(apb_period / 4.0);
+    apb_presetn = 1;
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_CTRL, 32'h3);
+    reg_expect(ADDR_CTRL, 32'h3);
+    apb_status_wait(APB_PIX_READY, 1);
+    coef_write(5, 32'h1234ABCD);
+    coef_expect(5);
+    coef_expect(1800);
+    status_expect(32'hFFFFFFFF);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
+
+    // Back to functional mode through both resets
+    pix_rst_n   = 0;
+    apb_presetn = 0;
+    apb_reset_model();
+    wait_cycles(4);
+    test_mode = 0;
+    initial_resets();
+    reg_expect(ADDR_COMMIT, 0);
+    coef_expect(5);
+  endtask
+
+  // The pulse starts just after a rising edge of apb_pclk, or with align
+  // just after the next pix_clk edge, and is placed only where the pixel
+  // domain leaves reset (second pix_clk edge after the pulse) before the
+  // next apb_pclk edge.
+  task automatic pixel_reset_between_apb_edges(realtime width, bit align);
+    realtime apb_edge;
+    realtime fall;
+    realtime release_time;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      @(posedge apb_pclk);
+      apb_edge = $realtime;
+      fall     = align ? next_pix_rise(apb_edge) + 0.3 : apb_edge + 0.3;
+      release_time = next_pix_rise(fall + width) + pix_period;
+      if (release_time < apb_edge + apb_period - 0.3) begin
+        #(fall - $realtime);
+        pix_rst_n = 0;
+        #(width);
+        pix_rst_n = 1;
+        return;
+      end
+    end
+    fail($sformatf("no place for a pixel reset pulse of %0.2f ns between apb_pclk edges", width));
+  endtask
+
+  task automatic missed_reset_accesses(int columns [2]);
+    repeat (4) @(negedge apb_pclk);
+    coef_expect(columns[0]);
+    status_expect(32'hFFFFFFFF);
+    coef_expect(columns[1]);
+    black_expect(0);
+    black_expect(1);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1201,6 +1342,83 @@ module cdfe_tb;
     coef_expect(address_b);
   endtask
 
+  // The write's request rises on an apb_pclk edge that is followed by
+  // exactly one pix_clk edge before the APB reset clears it. That pix_clk
+  // edge is C0 + 258 or C0 + 259 of the row in flight, so the pixel side
+  // sees the request fall by C0 + 262 at the latest, while every SRAM cycle
+  // still carries a prefetch read. The write is therefore never performed,
+  // although free cycles follow at once.
+  task automatic cut_request_at_row_end(int c, output int placed);
+    realtime   row_edge = last_row_drive_time + pix_period / 2.0;
+    realtime   sample_edge;
+    realtime   apb_edge;
+    bit [31:0] old_word = coef.word[c];
+    bit [31:0] new_word = old_word ^ 32'hF0004000;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+
+    placed = 0;
+    for (int offset = 258; offset <= 259 && placed == 0; offset++) begin
+      sample_edge = row_edge + offset * pix_period;
+      apb_edge    = apb_rise_time;
+      while (apb_edge <= sample_edge - pix_period + 0.3)
+        apb_edge += apb_period;
+      if (apb_edge < sample_edge - 0.3 && apb_edge - 45.0 > $realtime)
+        placed = 1;
+    end
+    if (placed == 0)
+      return;
+
+    // Posted between the falling edges 50 and 30 ns ahead, so the setup
+    // phase is sampled one period before apb_edge
+    #(apb_edge - 45.0 - $realtime);
+    fork
+      begin
+        apb_transfer(1, ADDR_COEF + 16'(4 * c), new_word, data, error, aborted);
+        check(aborted, $sformatf("write of coefficient %0d completed before the APB reset", c));
+      end
+      begin
+        #(sample_edge + 0.5 - $realtime);
+        apb_reset_now(2);
+      end
+    join
+    apb_first_access_point();
+    reg_read(ADDR_COEF + 16'(4 * c), data);
+    check(data == old_word, $sformatf("coefficient %0d reads %h after a write cut at a row's end, expected %h",
+                                      c, data, old_word));
+  endtask
+
+  // pix_clk stops at some point of a coefficient read's handshake. The read
+  // completes with its word or times out, and the read right after it can
+  // only end with PSLVERR, since the pixel domain cannot answer it.
+  task automatic stopped_handshake(int c, realtime delay, output bit answered);
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+
+    fork
+      apb_transfer(0, ADDR_COEF + 16'(4 * c), 0, data, error, aborted);
+      begin
+        @(posedge apb_penable);
+        #(delay);
+        pix_clock_run = 0;
+      end
+    join
+    answered = !error;
+    check(!aborted && ((!error && data == coef.word[c]) || (error && apb_last_waits == 127)),
+          $sformatf("coefficient %0d read, pix_clk stopped after %0.1f ns: data %h, PSLVERR %0d after %0d waits",
+                    c, delay, data, error, apb_last_waits));
+    apb_transfer(0, ADDR_BLACK_SHORT, 0, data, error, aborted);
+    check(!aborted && error,
+          $sformatf("read with pix_clk stopped %0.1f ns into the read before: data %h, PSLVERR %0d",
+                    delay, data, error));
+    pix_clock_run = 1;
+    apb_status_wait(APB_BLOCKED, 0);
+    reg_write(ADDR_APB_STATUS, 32'h1 << APB_TIMEOUT);
+    reg_expect(ADDR_APB_STATUS, 32'h4, 32'h7);
+  endtask
+
   task automatic test_handshake();
     Settings   s = make_settings(5'h1E, 64, 3000, 8, 300, 200, 2, 1, 4);
     bit [31:0] data;
@@ -1208,8 +1426,12 @@ module cdfe_tb;
     bit [31:0] new_word;
     bit        error;
     bit        aborted;
+    bit        answered;
     int        watch [$];
     int        c;
+    int        cut;
+    int        placed;
+    int        answers;
 
     // Known words where a stray access would land
     samples.defaults();
@@ -1232,6 +1454,24 @@ module cdfe_tb;
     foreach (watch[i])
       coef_expect(watch[i]);
     wait_drained();
+    configure(s);
+
+    note("APB reset cuts a write's request right after one pix_clk edge has sampled it, at a row's end");
+    planner.frames(2, 2, 4, 1, 0);
+    send_plan();
+    cut = 0;
+    for (int k = 2; k < sent_plan.size() - 1 && cut < 4; k++) begin
+      wait_row_start(k);
+      if (beats_popped < sent_start[k] + 8) begin
+        cut_request_at_row_end(watch[cut % 4 + 2], placed);
+        cut += placed;
+      end
+    end
+    note($sformatf("%0d requests cut at a row's end", cut));
+    check(cut >= 2, $sformatf("only %0d requests cut at a row's end", cut));
+    wait_drained();
+    foreach (watch[i])
+      coef_expect(watch[i]);
     configure(s);
 
     note("APB reset with the acknowledge up and pix_clk stopped");
@@ -1285,6 +1525,14 @@ module cdfe_tb;
     if (data == new_word)
       note("the timed-out write was performed once pix_clk ran");
     coef.word[c] = data;
+
+    note("pix_clk stopped at each point of a read's handshake");
+    answers = 0;
+    for (int step = 0; step < 20; step++) begin
+      stopped_handshake(watch[step % watch.size()], 40.0 + 6.0 * step, answered);
+      answers += answered;
+    end
+    note($sformatf("%0d of 20 reads answered before pix_clk stopped", answers));
 
     note("timeout, then a pixel reset clears BLOCKED");
     pix_clock_run = 0;
@@ -1395,6 +1643,7 @@ module cdfe_tb;
     wait_drained();
     commit_expect();
     status_expect();
+    estimator_expect();
 
     // APB reset with a commit pending: the old set stays
     stage(fourth);
@@ -1419,6 +1668,7 @@ module cdfe_tb;
     wait_drained();
     commit_expect();
     status_expect();
+    estimator_expect();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1436,6 +1686,7 @@ module cdfe_tb;
       end
     send_plan();
     wait_drained();
+    estimator_expect();
   endtask
 
   task automatic test_edges();
@@ -1450,7 +1701,15 @@ module cdfe_tb;
     edge_frame(make_settings(5'h18, 200, 1000, 1, 50, 2048, 3, 0, 0), DATA_RANDOM, 0);
     edge_frame(make_settings(5'h14, 1, 2048, 12, 2000, 7, 4, 0, 2047), DATA_SCENE, 1);
     status_expect();
-    row_noise_expect();
+    estimator_expect();
+
+    // Every long pixel at the knee and one code above it
+    samples.mode     = DATA_FLAT;
+    samples.pedestal = 1000;
+    edge_frame(make_settings(5'h00, 256, 1000, 0, 0, 0, 0, 0, 3), DATA_FLAT, 0);
+    edge_frame(make_settings(5'h00, 256, 999, 0, 0, 0, 0, 0, 3), DATA_FLAT, 0);
+    edge_frame(make_settings(5'h00, 256, 999, 3, 0, 0, 0, 0, 3), DATA_FLAT, 0);
+    status_expect();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1470,6 +1729,7 @@ module cdfe_tb;
     bit [31:0] data;
     int        level;
     int        reference;
+    row_plan_t p;
 
     samples.defaults();
     samples.mode            = DATA_DARK;
@@ -1556,6 +1816,56 @@ module cdfe_tb;
     configure(make_settings(5'h1C, 64, 3000, 8, 300, 400, 2, 2, 2));
     black_frame(4, 2);
     black_frame(4, 2);
+
+    // An OB sum of 64 m + 30 with one measured row and k = 0 gives
+    // Mr = 16 m + 8, which rounds up to R = m + 1 on its last bit
+    samples.mode       = DATA_FLAT;
+    samples.pedestal   = 37;
+    samples.flat_extra = 30;
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 64, 0, 0, 2));
+    black_frame(1, 2);
+    for (int e = 0; e < 2; e++) begin
+      reg_read(e ? ADDR_BLACK_SHORT : ADDR_BLACK_LONG, data);
+      check(int'($signed(data[31:16])) == samples.pedestal + 1,
+            $sformatf("exposure %0d reference %0d from a mean of %0d and 8/16", e, $signed(data[31:16]),
+                      samples.pedestal));
+    end
+
+    // A negative reference, used by the row-noise clip of every lane
+    samples.mode     = DATA_DARK;
+    samples.pedestal = -40;
+    black_frame(1, 2);
+    black_frame(1, 2);
+    black_frame(2, 2);
+
+    // The short OB row after the last measured one starts with no gap, and
+    // must not reach the update
+    configure(make_settings(5'h1C, 64, 3000, 8, 300, 64, 0, 1, 2));
+    planner.frames(1, 3, 2, 0, 100);
+    foreach (planner.rows[i])
+      if (planner.rows[i].short_row && planner.rows[i].index == 2) begin
+        p                   = planner.rows[i];
+        planner.rows[i]     = planner.rows[i - 1];
+        planner.rows[i - 1] = p;
+        break;
+      end
+    samples.pedestal = 30;
+    send_plan();
+    wait_drained();
+    estimator_expect();
+
+    // A measured short OB row broken by adc_valid low cancels that
+    // exposure's update for the frame, but not the other one's
+    samples.pedestal = 90;
+    planner.frames(1, 2, 2, 0, 100);
+    foreach (planner.rows[i])
+      if (planner.rows[i].short_row && planner.rows[i].index == 0)
+        planner.rows[i].length = 150;
+    send_plan();
+    wait_drained();
+    estimator_expect();
+    reg_write(ADDR_PIX_STATUS, 32'h2);
+    black_frame(2, 2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1620,6 +1930,7 @@ module cdfe_tb;
     send_plan();
     wait_drained();
     status_expect();
+    estimator_expect();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1704,7 +2015,7 @@ module cdfe_tb;
     send_plan();
     wait_drained();
     status_expect(32'hFFFFFFFF);
-    row_noise_expect();
+    estimator_expect();
   endtask
 
   // --------------------------------------------------------------------------

@@ -363,6 +363,7 @@ package cdfe_tb_pkg;
     Settings settings;
     longint  reference_q;
     longint  black_q;
+    bit      early;
   endclass
 
   // ==========================================================================
@@ -602,8 +603,14 @@ package cdfe_tb_pkg;
       ctx.processed = live[e];
       ctx.settings  = shadow[e].copy();
 
-      if (update_pending[e] && now - update_last_beat[e] < UPDATE_GAP)
-        issue($sformatf("row at %0d starts too soon after an estimator update", now));
+      // An unmeasured OB row may start this soon. It gives no output, and
+      // the reference it uses shows only in its own row-noise estimate.
+      if (update_pending[e] && now - update_last_beat[e] < UPDATE_GAP) begin
+        if (ob && !frame_start && !measuring[e])
+          ctx.early = 1;
+        else
+          issue($sformatf("row at %0d starts too soon after an estimator update", now));
+      end
       settle(e, now);
       ctx.reference_q = reference_q[e];
       ctx.black_q     = black_q[e];
@@ -643,7 +650,7 @@ package cdfe_tb_pkg;
       if (whole) begin
         rows_processed++;
         row_noise       = result.estimate;
-        row_noise_known = 1;
+        row_noise_known = !ctx.early;
       end
 
       // Estimator measurement
@@ -724,14 +731,15 @@ package cdfe_tb_pkg;
         output_row++;
     endfunction
 
-    // A row cut by a row start or by adc_valid low
+    // A row cut by a row start or by adc_valid low. A measured OB row that
+    // breaks cancels its exposure's update for the frame.
     function void break_row(RowContext ctx);
       if (!ctx.processed)
         return;
       row_error       = 1;
       row_noise_known = 0;
       if (ctx.ob && measuring[ctx.short_row])
-        issue($sformatf("row at %0d broken while it is measured", ctx.start_cycle));
+        measuring[ctx.short_row] = 0;
     endfunction
 
   endclass
@@ -824,6 +832,7 @@ package cdfe_tb_pkg;
   localparam int DATA_SCENE   = 1;
   localparam int DATA_EXTREME = 2;
   localparam int DATA_DARK    = 3;
+  localparam int DATA_FLAT    = 4;
 
   class SampleSource;
     Prng             rng;
@@ -836,6 +845,7 @@ package cdfe_tb_pkg;
     int              defect_permille;
     int              forced_defects [$];
     int              short_divider;
+    int              flat_extra;
 
     function new(longint unsigned run_seed);
       seed = run_seed;
@@ -851,6 +861,7 @@ package cdfe_tb_pkg;
       fixed_offset     = 0;
       defect_permille  = 4;
       short_divider    = 4;
+      flat_extra       = 0;
       forced_defects.delete();
     endfunction
 
@@ -886,6 +897,11 @@ package cdfe_tb_pkg;
             rst = rng.chance(45) ? 0 : (rng.chance(80) ? 4095 : rng.range(0, 4095));
             sig = rng.chance(45) ? 4095 : (rng.chance(80) ? 0 : rng.range(0, 4095));
           end
+          // Exact CDS values: the pedestal, plus 1 in the first OB columns
+          DATA_FLAT: begin
+            rst = rng.range(150, 450);
+            sig = rst + pedestal + ((c < 0 && k < flat_extra) ? 1 : 0);
+          end
           default: begin
             rst = rng.range(150, 450);
             sig = rst + pedestal + offset + rng.range(-3, 3);
@@ -893,7 +909,7 @@ package cdfe_tb_pkg;
               sig = sig + level;
           end
         endcase
-        if (c >= 0 && !p.ob && rng.below(1000) < defect_permille)
+        if (c >= 0 && !p.ob && mode != DATA_FLAT && rng.below(1000) < defect_permille)
           sig = rng.chance(50) ? 4095 : rst;
         if (c >= 0 && !p.ob && mode != DATA_RANDOM)
           foreach (forced_defects[i])
