@@ -1,0 +1,116 @@
+.. ============================================================================
+.. verification.rst      Testbench, reference model and their results
+.. ============================================================================
+
+=================
+CDFE verification
+=================
+
+1 Testbench
+===========
+
+The top-level testbench (tb/cdfe_tb.sv, with its reference model in
+tb/cdfe_tb_pkg.sv) is written from the specification and checks every output
+beat of the block, pixels and markers, against its own bit-exact model. It
+also checks that nothing else leaves the formatter port, that ``fmt_pixel``
+holds while ``fmt_valid`` is 0, that the outputs are 0 in reset, and that the
+latency of every beat is exactly 20 cycles. Frames are short in height (one or
+two OB rows and a few active rows) but every row has its full 2,048 columns.
+
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The runs are given in the next table with the review findings
+(doc/design_review.rst) that they cover.
+
+.. table:: Bench runs
+
+   =========  ===========================================================================  ==================
+   Run        What it checks                                                               Findings
+   =========  ===========================================================================  ==================
+   workload   five overlapping frames at full rate, back-to-back rows; prints row_cycles   throughput
+   coef       load and read-back of all 2,048 words; gain, offset and bad columns at      R3, R4, R12
+              their extremes; an APB access on each of the 264 positions of a row
+   resets     each reset alone in mid-traffic; accesses in reset and on the first cycle   R6
+              after it; the reload of the committed set; short pixel reset pulses
+   handshake  APB resets while a coefficient write waits; a stopped pix_clk; timeouts    R5, R16
+              in exactly the 128th cycle; BLOCKED and its release
+   config     reset values, masks, undefined addresses; a commit while one is pending;   R6, R15
+              a ratio change across overlapping frames
+   edges      extreme samples and settings; defects at columns 0 to 5, 1,022 to 1,025    R3
+              and 2,042 to 2,047; the last beats before blanking
+   black      a known pedestal and row offsets; convergence over frames; every SHIFT     R9
+              and OB_ROWS_LOG2; the 32-cycle update rule; broken measured rows
+   banks      interleave across frame boundaries; blanking after the last long row;      R10, R14
+              two short rows back to back; a short row with no long row
+   status     sticky bits, set against clear, ROW_ERROR and recovery                      \-
+   golden     replays the vectors that the Python model wrote (tests/cases/golden)       model cross-check
+   =========  ===========================================================================  ==================
+
+The ten runs take about 25 s together on the RTL in Verilator. The figures
+they print are ``row_cycles`` 264 and ``latency_cycles`` 20 in every run.
+
+2 Reference model
+=================
+
+The Python model (model/cdfe_model.py) follows the specification at beat
+level, bit-exactly, and was written before the RTL. Its 44 pytest cases check
+each arithmetic step against hand-worked values, the frame update, the bank
+pairing at frame ends and the settings per frame. It writes the golden
+vectors with model/make_golden.py, and ``make golden-check`` fails when the
+committed vectors differ from what the model writes now.
+
+3 Mutants
+=========
+
+``signoff run --only mutants`` plants single-bit mutants in the RTL and needs
+26 of 30 caught over all modules and 14 of 20 in control logic. The next
+table gives three draws, measured on commit 23932e5.
+
+.. table:: Mutant draws
+
+   =======  ============  ============
+   Draw     All modules   Control
+   =======  ============  ============
+   default  28 of 30      16 of 20
+   seed 2   28 of 30      17 of 20
+   seed 3   28 of 30      19 of 20
+   =======  ============  ============
+
+Every survivor of these draws was examined, and each one that no test kills
+changes nothing at the ports, for the reasons in the next table.
+
+.. table:: Equivalent survivors
+
+   ==================================================  =====================================================================
+   Mutant                                              Why no port can show it
+   ==================================================  =====================================================================
+   pixel-side cancel stuck at 0 in the execute step    the valid bit and the clear strobe still see the cancel, so the state
+                                                       passes through one cycle without acting; only a flush acknowledge
+                                                       can come one cycle later, and that timing is free
+   extra SRAM reads that no capture register takes     the read data is never loaded
+   delay-store read enable held during writes          a read and a write meet on one bank only in a broken row, whose beats
+                                                       are undefined
+   coefficient lane register loading every cycle       the lanes use it only on the edge after the beat's own prefetch load,
+                                                       and the extra loads are overwritten before then
+   held APB bus loading outside pixel accesses         APB keeps the address and data stable from setup to completion, and
+                                                       nothing loads while the request is high
+   delay-store read counter running when idle          idle reads only refill capture registers that each short row loads
+                                                       again from phase 0
+   clock-gate test pin stuck at 1                      the registers behind it reload the same values, or are read only
+                                                       while they hold a valid beat
+   lost reset on registers reloaded every edge         the reset holds their inputs at 0 over at least one pix_clk edge
+   knee comparison with a signed one-bit constant      at a difference of 0 both forms give weight 0
+   ==================================================  =====================================================================
+
+4 Coverage
+==========
+
+``signoff run --only coverage`` measures the lines and branches that the ten
+runs reach. On commit 23932e5 they reach 99.0% of the lines and 98.1% of the
+branches, against a bar of 90% each.
+
+5 Four-state reset check
+========================
+
+scripts/reset_check.sh runs the RTL in Icarus from an unknown state and checks
+that no output is unknown in or after either reset, alone or together. It
+fails on a copy whose ``fmt_valid`` resets to an unknown value.
