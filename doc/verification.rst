@@ -21,29 +21,43 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The runs are given in the next table with the review findings
 (doc/design_review.rst) that they cover.
 
-.. table:: Bench runs
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 10 60 20
 
-   =========  ===========================================================================  ==================
-   Run        What it checks                                                               Findings
-   =========  ===========================================================================  ==================
-   workload   five overlapping frames at full rate, back-to-back rows; prints row_cycles   throughput
-   coef       load and read-back of all 2,048 words; gain, offset and bad columns at      R3, R4, R12
-              their extremes; an APB access on each of the 264 positions of a row
-   resets     each reset alone in mid-traffic; accesses in reset and on the first cycle   R6
-              after it; the reload of the committed set; short pixel reset pulses
-   handshake  APB resets while a coefficient write waits; a stopped pix_clk; timeouts    R5, R16
-              in exactly the 128th cycle; BLOCKED and its release
-   config     reset values, masks, undefined addresses; a commit while one is pending;   R6, R15
-              a ratio change across overlapping frames
-   edges      extreme samples and settings; defects at columns 0 to 5, 1,022 to 1,025    R3
-              and 2,042 to 2,047; the last beats before blanking
-   black      a known pedestal and row offsets; convergence over frames; every SHIFT     R9
-              and OB_ROWS_LOG2; the 32-cycle update rule; broken measured rows
-   banks      interleave across frame boundaries; blanking after the last long row;      R10, R14
-              two short rows back to back; a short row with no long row
-   status     sticky bits, set against clear, ROW_ERROR and recovery                      \-
-   golden     replays the vectors that the Python model wrote (tests/cases/golden)       model cross-check
-   =========  ===========================================================================  ==================
+   * - Run
+     - What it checks
+     - Findings
+   * - workload
+     - five overlapping frames at full rate with back-to-back rows; prints row_cycles
+     - throughput
+   * - coef
+     - load and read-back of all 2,048 words; gain, offset and bad columns at their extremes; an APB access on each of the 264 positions of a row
+     - R3, R4, R12
+   * - resets
+     - each reset alone in mid-traffic; accesses in reset and on the first cycle after it; the reload of the committed set; short pixel reset pulses
+     - R6
+   * - handshake
+     - APB resets while a coefficient write waits; a stopped pix_clk; timeouts in exactly the 128th cycle; BLOCKED and its release
+     - R5, R16
+   * - config
+     - reset values, masks, undefined addresses; a commit while one is pending; a ratio change across overlapping frames
+     - R6, R15
+   * - edges
+     - extreme samples and settings; defects at columns 0 to 5, 1,022 to 1,025 and 2,042 to 2,047; the last beats before blanking
+     - R3
+   * - black
+     - a known pedestal and row offsets; convergence over frames; every SHIFT and OB_ROWS_LOG2; the 32-cycle update rule; broken measured rows
+     - R9
+   * - banks
+     - interleave across frame boundaries; blanking after the last long row; two short rows back to back; a short row with no long row
+     - R10, R14
+   * - status
+     - sticky bits, set against clear, ROW_ERROR and recovery
+     - \-
+   * - golden
+     - replays the vectors that the Python model wrote (tests/cases/golden)
+     - model cross-check
 
 The ten runs take about 25 s together on the RTL in Verilator. The figures
 they print are ``row_cycles`` 264 and ``latency_cycles`` 20 in every run.
@@ -78,28 +92,30 @@ table gives three draws, measured on commit 23932e5.
 Every survivor of these draws was examined, and each one that no test kills
 changes nothing at the ports, for the reasons in the next table.
 
-.. table:: Equivalent survivors
+.. list-table:: Equivalent survivors
+   :header-rows: 1
+   :widths: 40 60
 
-   ==================================================  =====================================================================
-   Mutant                                              Why no port can show it
-   ==================================================  =====================================================================
-   pixel-side cancel stuck at 0 in the execute step    the valid bit and the clear strobe still see the cancel, so the state
-                                                       passes through one cycle without acting; only a flush acknowledge
-                                                       can come one cycle later, and that timing is free
-   extra SRAM reads that no capture register takes     the read data is never loaded
-   delay-store read enable held during writes          a read and a write meet on one bank only in a broken row, whose beats
-                                                       are undefined
-   coefficient lane register loading every cycle       the lanes use it only on the edge after the beat's own prefetch load,
-                                                       and the extra loads are overwritten before then
-   held APB bus loading outside pixel accesses         APB keeps the address and data stable from setup to completion, and
-                                                       nothing loads while the request is high
-   delay-store read counter running when idle          idle reads only refill capture registers that each short row loads
-                                                       again from phase 0
-   clock-gate test pin stuck at 1                      the registers behind it reload the same values, or are read only
-                                                       while they hold a valid beat
-   lost reset on registers reloaded every edge         the reset holds their inputs at 0 over at least one pix_clk edge
-   knee comparison with a signed one-bit constant      at a difference of 0 both forms give weight 0
-   ==================================================  =====================================================================
+   * - Mutant
+     - Why no port can show it
+   * - pixel-side cancel stuck at 0 in the execute step
+     - the valid bit and the clear strobe still see the cancel, so the state passes through one cycle without acting; only a flush acknowledge can come one cycle later, and that timing is free
+   * - extra SRAM reads that no capture register takes
+     - the read data is never loaded
+   * - delay-store read enable held during writes
+     - a read and a write meet on one bank only in a broken row, whose beats are undefined
+   * - coefficient lane register loading every cycle
+     - the lanes use it only on the edge after the beat's own prefetch load, and the extra loads are overwritten before then
+   * - held APB bus loading outside pixel accesses
+     - APB keeps the address and data stable from setup to completion, and nothing loads while the request is high
+   * - delay-store read counter running when idle
+     - idle reads only refill capture registers that each short row loads again from phase 0
+   * - clock-gate test pin stuck at 1
+     - the registers behind it reload the same values, or are read only while they hold a valid beat
+   * - lost reset on registers reloaded every edge
+     - the reset holds their inputs at 0 over at least one pix_clk edge
+   * - knee comparison with a signed one-bit constant
+     - at a difference of 0 both forms give weight 0
 
 4 Coverage
 ==========
