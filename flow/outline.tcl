@@ -47,10 +47,11 @@ set port_count  [llength [$block getBTerms]]
 set port_buffer [master_area [$db findMaster sg13g2_buf_2]]
 set port_area   [expr {$port_count * $port_buffer}]
 
+# Spares are a share of the standard-cell area that includes them.
 set cell_area   [expr {$logic_area + $scan_growth + $port_area}]
 set repair_area [expr {$cell_area * $::env(CDFE_REPAIR_ALLOWANCE) / 100.0}]
-set spare_area  [expr {$cell_area * $::env(CDFE_SPARE_ALLOWANCE) / 100.0}]
-set std_area    [expr {$cell_area + $repair_area + $spare_area}]
+set std_area    [expr {($cell_area + $repair_area) * 100.0 / (100.0 - $::env(CDFE_SPARE_SHARE))}]
+set spare_area  [expr {$std_area * $::env(CDFE_SPARE_SHARE) / 100.0}]
 set core_area   [expr {($std_area + $macro_area) * 100.0 / $::env(CDFE_UTILIZATION)}]
 
 # ------------------------------------------------------------------------------

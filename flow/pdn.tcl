@@ -19,15 +19,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ------------------------------------------------------------------------------
 
+# The rails reach TopMetal1 only through four via levels of 20 ohm a cut, so
+# the stack pitch sets the drop. The estimator's adders draw up to 2 A/mm2
+# under report_power's default activity: one strap of each net every 75.6 um
+# left 2.2% there, every 37.8 um at most 1.9%. A strap carries 0.6 mA/um.
+set row_height 3.78
+
 # TopMetal2 belongs to the die, so the block's supply pins are its TopMetal1 straps.
-# Metal5 straps over the cell rows made pdngen look for Metal1 channels it could
-# not repair (PDN-0179), so the rows join TopMetal1 directly, as on the platform.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 8.0
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.60 -spacing 16.70
+
+# Metal5 runs along the rails, so a strap over a rail hides that rail from the
+# TopMetal1 vias and leaves it floating (PDN-0179). Each strap is therefore
+# centred in a row, VDD in the third row and VSS in the fourth, every 20 rows.
+# Their 2.0 um leaves 0.58 um to the via pads of the rails on either side.
+add_pdn_stripe  -grid core -layer Metal5    -width 2.00 -pitch [expr {20 * $row_height}] \
+  -offset [expr {2.5 * $row_height}] -spacing [expr {$row_height - 2.00}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # SRAM grid

@@ -3,6 +3,12 @@
 # ==============================================================================
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/placed.odb"}]
+set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/cdfe_flow.sdc"}]
+if {![info exists ::env(CHECK_LIBS)] || ![llength $::env(CHECK_LIBS)]} {
+  puts "FLOORPLAN CHECK FAIL: no Liberty files in CHECK_LIBS, so the constraints cannot be checked"
+  exit 1
+}
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_db $database
 set block [ord::get_db_block]
 
@@ -84,19 +90,74 @@ result [expr {abs($utilization - $target) <= 2.0}] utilization \
   [format "%.1f%% against %s%% +-2 (cells %.0f, spares %.0f, macros %.0f um2)" \
     $utilization $target $cell_area $spare_area $macro_area]
 
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
 set floating {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { lappend floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
   }
 }
 result [expr {![llength $floating]}] "supply pins" \
-  [expr {[llength $floating] ? "[llength $floating] unconnected, first: [lindex $floating 0]" : "every cell and macro on VDD and VSS"}]
+  [expr {[llength $floating] ? "[llength $floating] not on their supply, first: [lindex $floating 0]" : "every power pin on VDD and every ground pin on VSS"}]
+
+# check_power_grid walks each net from its TopMetal1 pins down to every
+# instance pin, and stops with an error on the first open it finds.
+foreach net {VDD VSS} {
+  set pin_layers {}
+  set db_net [$block findNet $net]
+  if {$db_net ne "NULL"} {
+    foreach bterm [$db_net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { lappend pin_layers [[$box getTechLayer] getName] }
+      }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  set connected [expr {![catch {tee -quiet -variable grid_log [list check_power_grid -net $net]} grid_error]}]
+  set faults [lsearch -all -inline -regexp [split $grid_log "\n"] {WARNING|ERROR}]
+  if {!$connected} { lappend faults $grid_error }
+  result [expr {$connected && ![llength $faults] && $pin_layers eq "TopMetal1"}] "grid $net" \
+    "pins on [expr {[llength $pin_layers] ? $pin_layers : "nothing"}], [expr {[llength $faults] ? "[llength $faults] faults, first: [string trim [lindex $faults 0]]" : "every shape and supply pin connected"}]"
+}
 
 # ------------------------------------------------------------------------------
 # SRAM stacks
 # ------------------------------------------------------------------------------
+
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set illegal {}
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} { lappend illegal "$name off the [microns $grid] um grid" }
+  if {[$inst getOrient] ni {R0 MX}} { lappend illegal "$name in [$inst getOrient]" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend illegal "$name [$inst getPlacementStatus]" }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend illegal "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
+result [expr {[llength $macros] == 8 && ![llength $illegal]}] "macro legality" \
+  [expr {[llength $illegal] ? "[llength $illegal] faults: [join [lrange $illegal 0 2] "; "]" : "[llength $macros] macros inside the core, on grid, fixed, in R0 or MX, apart"}]
 
 proc stack {master_name} {
   set indexed {}
@@ -277,6 +338,19 @@ foreach inst [$block getInsts] {
   dict set groups $site $kind $inst
 }
 
+# Every input of a spare is tied, a flop's clock aside.
+proc tied {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 set incomplete {}
 set flops 0
 set extras 0
@@ -293,6 +367,7 @@ dict for {site cells} $groups {
   set xs {}
   set ys {}
   dict for {kind inst} $cells {
+    if {![tied $inst]} { lappend incomplete "$site:$kind untied" }
     lassign [centre $inst] x y
     lappend xs $x
     lappend ys $y
@@ -300,15 +375,17 @@ dict for {site cells} $groups {
   lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $site]
 }
 set count [dict size $groups]
-result [expr {$count > 0 && ![llength $incomplete] && 2 * $flops >= $count - 1}] "spare groups" \
-  "$count sites, $flops with a flop, $extras with a second MUX2[expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 9]" : ""}]"
-if {$extras < 8} {
-  puts "WARNING spare groups: $extras of 8 sites beside the mean and status registers"
-}
+result [expr {$count > 0 && ![llength $incomplete] && $flops >= $extras && $extras >= 8}] "spare groups" \
+  "$count sites, $flops with a flop, $extras with a second MUX2 (8 wanted)[expr {[llength $incomplete] ? ", faults: [lrange $incomplete 0 9]" : ""}]"
 
-set share [setting CDFE_SPARE_SHARE]
-set percent [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
-result [expr {$percent >= $share}] "spare area" [format "%.0f um2, %.2f%% of cell area, at least %s%%" $spare_area $percent $share]
+# The flow sizes the spares to the share when it adds them after global
+# placement. The buffers that repair_design adds afterwards dilute the share
+# by a few hundredths, so it is held to within 0.2 points.
+set share   [setting CDFE_SPARE_SHARE]
+set percent [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]
+result [expr {abs($percent - $share) <= 0.2}] "spare area" \
+  [format "%.0f um2, %.2f%% of %.0f um2 of standard cells with the spares, %s%% +-0.2 wanted" \
+    $spare_area $percent [expr {$cell_area + $spare_area}] $share]
 
 proc key {x y} { return "[expr {int(floor($x / 60.0))}],[expr {int(floor($y / 60.0))}]" }
 set buckets [dict create]
@@ -432,6 +509,29 @@ set missing [llength [lmap {inst seen} $scan_flops { expr {$seen ? [continue] : 
 result [expr {![llength $chain_faults] && $missing == 0}] "scan chains" \
   "lengths $lengths, [expr {$missing}] flops on no chain[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 4]" : ""}]"
 result [expr {$enable_faults == 0}] "scan enable" "$enable_faults chained flops whose SCE does not come from scan_en"
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The flow SDC is read again here, since the flow's own copies are written
+# back by the tool and lose any command that matched nothing. Every warning
+# while reading it counts.
+set read_ok  [expr {![catch {tee -quiet -variable sdc_log [list read_sdc $sdc]} sdc_error]}]
+set messages [lsearch -all -inline -regexp [split $sdc_log "\n"] {(WARNING|ERROR|Warning|Error)}]
+if {!$read_ok} { lappend messages $sdc_error }
+result [expr {$read_ok && ![llength $messages]}] "constraints read" \
+  [expr {[llength $messages] ? "[llength $messages] messages, first: [string trim [lindex $messages 0]]" : "$sdc read without a message"}]
+
+# The reset inputs carry only a set_max_delay, so inputs without an input
+# delay are listed but not counted.
+set checks {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+tee -quiet -variable setup_log [list check_setup -verbose {*}$checks]
+set warnings [lsearch -all -inline -regexp [split $setup_log "\n"] {^Warning}]
+result [expr {![llength $warnings]}] "check_setup" \
+  [expr {[llength $warnings] ? [join $warnings "; "] : "no unconstrained endpoint, unclocked register, loop or clock fault"}]
+tee -quiet -variable input_log [list check_setup -verbose -no_input_delay]
+foreach line [split [string trim $input_log] "\n"] { if {$line ne ""} { puts "      $line" } }
 
 # ------------------------------------------------------------------------------
 # Verdict
