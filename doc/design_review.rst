@@ -26,8 +26,8 @@ named by their ``+test=`` argument.
    * - R1
      - A 100 um spare lattice leaves the SRAM channels' registers up to 700 um from a spare group.
      - serious
-     - Sites come from the placed footprint: a lattice of at most 104 um and a line in each channel, about 140 sites.
-     - spare rule of scripts/check_floorplan.tcl on the placed database
+     - Sites come from the placed footprint: a staggered lattice with every point within 56.5 um of a site and a line along each channel, 333 sites, with the flops that the 2% budget leaves (30).
+     - spare rule of scripts/check_floorplan.tcl on the placed database, shown to fail with one group removed
    * - R2
      - Delaying the SRAM clock raises the macros' input hold need to 1.2 ns at slow.
      - serious

@@ -448,8 +448,16 @@ The outline is a 5:1 strip between the ADC array and the formatter.
 Utilization counts standard cells, spares included, plus macros over the core
 area, measured after global placement before timing repair, and starts at 52%.
 The macro area is 656,122 um2. The die follows from the synthesized standard
-cell area ``Ac`` and the spare area (2% of it) as ``core area = (1.02 Ac +
-656,122) / 0.52`` at 5:1. The run record of each placement gives the figure.
+cell area ``Ac`` (logic, scan flops and port buffers), a repair allowance of
+9% measured on the first placement, and spares of 2% of the placed standard
+cell area including themselves:
+
+.. math::
+
+   core\ area = \frac{1.09 A_c / 0.98 + 656{,}122}{0.52}
+
+at 5:1. With the trial netlist this gives a die of 3,893.40 x 778.68 um
+(runs/trial_netlist.rst).
 
 No signal can cross an SRAM north to south, because the macros block Metal1 to
 Metal4 and only Metal5 runs over them, horizontally. The memories therefore
@@ -480,11 +488,27 @@ the formatter pins of lane ``i`` on the south edge below it. Markers,
 ``pix_clk`` and ``pix_rst_n`` are at the centre of the north edge. APB and test
 pins are on the west edge at the heights of the channels.
 
-The block grid has Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps, which are the block's supply pins. Metal5 straps cross the
-SRAMs' Metal4 supply pins. TopMetal2 is the die's. Signals use Metal1 to
-Metal5 only. The static drop is at most 2% of the supply on each rail, of
-which this block takes the whole share, since it is flat.
+The block grid is given in the next table. The TopMetal1 straps are the
+block's supply pins. TopMetal2 is the die's, and signals use Metal1 to Metal5
+only.
+
+.. table:: Block grid
+
+   ==========  =======  =======================================  ==================================
+   Layer       Width    Pitch                                    Role
+   ==========  =======  =======================================  ==================================
+   Metal1      0.44 um  every row                                rails
+   Metal5      2.0 um   a VDD and VSS pair every 75.6 um         horizontal straps, centred in a row
+   TopMetal1   2.2 um   each net every 37.8 um, interleaved      vertical straps, supply pins
+   Metal5      2.0 um   20 um over each SRAM                     crosses the Metal4 supply pins
+   ==========  =======  =======================================  ==================================
+
+Metal5 and the rails run the same way, so the rails join TopMetal1 through
+via stacks. Each Metal5 strap is centred in a row, clear of those stacks. The
+drop is set by the stacks (20 ohm a cut from Via1 to Via4), so the TopMetal1
+pitch was halved rather than the straps widened. The static drop is at most
+2% of the supply on each rail, and this block takes the whole share, since it
+is flat.
 
 11 Clock tree and scan
 ======================
@@ -509,12 +533,19 @@ first stage. In scan shift both clocks run at 25 MHz and ``scan_en`` and
 ===================================
 
 Spares are 2% of standard-cell area, placed after global placement with inputs
-tied. The sites are a hexagonal lattice of at most 104 um pitch over the lane
-band and the logic beside it, and a line along the centre of each SRAM channel
-at most 79 um apart. Every site holds an inverter, a NAND2, a NOR2 and a MUX2
-with a tie cell, and a scan flop stands in every second site. Six full sites,
-each with a second MUX2, stand beside the estimator's mean register and two
-beside the status register. Every placed cell is within 60 um of a site.
+tied. The number of sites follows from the 60 um rule and their contents from
+the 2% budget. The sites are a staggered lattice between the two stacks,
+dense enough that every point is within 56.5 um of a site, a line along each
+SRAM channel and along the strips above and below each stack, and a site of
+its own for any cell still beyond 58.5 um. Every site holds a tie cell, an
+inverter, a NAND2, a NOR2 and a MUX2 in one row. Six full sites, each with a
+scan flop and a second MUX2, stand beside the estimator's mean register and
+two beside the status register. The area left in the budget goes to scan
+flops spread evenly over the other sites. With the trial netlist this gives
+333 sites and 30 flops, 1.97% of the placed standard-cell area, and the
+farthest placed cell is 56.7 um from a site. A site every 9,400 um2 of logic
+leaves room for a flop in only about one site in ten, against one in two in
+the first plan.
 
 Revision A1 adds a clamp to +-256 codes between the estimator's mean register
 and the lane-group broadcast registers, and the sticky write-one-to-clear bit

@@ -1,0 +1,58 @@
+.. ============================================================================
+.. runs.rst      Table of the CDFE implementation runs
+.. ============================================================================
+
+==========
+CDFE runs
+==========
+
+Each run that decided something is listed in the next table, with its record.
+Slack is at the slow corner for setup and at the fast corner for hold, with
+ideal clocks before the clock tree. Area is the placed standard-cell area,
+spares included, before timing repair. A dash marks a figure that the stage
+reached does not give.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 10 14 8 8 8 12 6 12 22
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-1
+     - 6d9d6bb
+     - placement
+     - +0.571
+     - 0
+     - -0.495
+     - \-
+     - \-
+     - 875,704
+     - trial_netlist.rst, gain width 12
+   * - fences
+     - 6d9d6bb
+     - placement
+     - -0.315
+     - -1.121
+     - -0.466
+     - \-
+     - \-
+     - \-
+     - fences.rst, rejected
+   * - trial-2
+     - f24aa5d
+     - placement
+     - +0.374
+     - 0
+     - -0.480
+     - \-
+     - \-
+     - 880,392
+     - trial_netlist.rst, gain width 10
