@@ -7,13 +7,13 @@ SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
 
-.PHONY: test model-test golden golden-check function reset-check early
+.PHONY: test model-test golden golden-check function reset-check scan-flush early
 
 # ------------------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------------------
 
-test: model-test golden-check reset-check function place check-floorplan early
+test: model-test golden-check reset-check function place check-floorplan scan-flush early
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
@@ -26,6 +26,9 @@ golden-check:
 
 reset-check:
 	scripts/reset_check.sh
+
+scan-flush: $(FLOW_BUILD)/placed.odb
+	scripts/scan_flush.sh $<
 
 function:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
