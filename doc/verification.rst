@@ -130,3 +130,23 @@ branches, against a bar of 90% each.
 scripts/reset_check.sh runs the RTL in Icarus from an unknown state and checks
 that no output is unknown in or after either reset, alone or together. It
 fails on a copy whose ``fmt_valid`` resets to an unknown value.
+
+6 Scan flush
+============
+
+scripts/scan_flush.sh traces each chain from ``scan_in[k]`` to
+``scan_out[k]`` in a database, writes its netlist and simulates shift mode in
+Icarus with the kit's cell models (``test_mode`` and ``scan_en`` at 1, both
+clocks at 25 MHz). Every chain shifts 32 bits of 0011 and a 16-bit marker, and
+each ``scan_out`` must give exactly that pattern after exactly the traced
+length, with no unknown bit. The kit's flop models have no delay, so a
+run-time copy gives their outputs 1 ns, without which bits are lost behind a
+clock tree.
+
+On the placement of commit f24aa5d all 6,130 scan flops lie on the nine chains
+(732 to 738 flops in each pixel-domain chain, 258 in the APB chain) and every
+chain passes in about 30 s. It fails on a netlist with two flops swapped
+between chains, on one with a cut link, and on a database with a pixel and an
+APB flop exchanged between chains. The flush does not exercise a clock gate's
+functional enable (every gate's test enable is ``scan_en``), capture mode or
+shift timing, which static timing covers in the ``shift`` mode.

@@ -40,6 +40,7 @@ f24aa5d, and the function figures come from commit 23932e5.
 | Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | grid on Metal1, Metal5 and TopMetal1; signals not routed yet | trial-2 | open |
 | Static IR drop | 2% per rail | 0.53% VDD, 1.07% VSS, an estimate at placement (127 mW, default activity, typical corner) | trial-2 | estimate; sign-off `ir` not run |
 | Cell count | about 30,000, gain width 10 to 14 bits | 50,671 synthesized at 10 bits | trial-2 | missed (signoff/pending `cell_estimate`) |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | trial-2, `make scan-flush` | met at placement |
 | Function | bench, coverage, mutants | 10 runs pass; 99.0% lines, 98.1% branches; mutants 28 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` | met |
 | Sign-off | SIGNOFF PASS for A0 and A1 | not run beyond the function group and `--early` | | open |
 | Metal-only respin A1 | changes in metal and via layers only | not started | | open |
@@ -49,8 +50,8 @@ Open items beyond the table:
 - The lanes are placed freely between the SRAM stacks rather than as ordered
   columns. Column fences were tried and cost 0.9 ns of slack and twice the
   congestion estimate (runs/fences.rst).
-- The clock tree with the SRAM clock advance, routing, GDS, the hand-off views,
-  the scan flush simulation and the full `signoff run` are the next work.
+- The clock tree with the SRAM clock advance, routing, GDS, the hand-off views
+  and the full `signoff run` are the next work.
 - The design is one flat level, so no flat-timing script is needed.
 
 ## Use
@@ -60,6 +61,7 @@ Open items beyond the table:
 | `make test` | the landing checks that CI runs (`.ci/run`): model tests, golden vectors, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each keeps its database in `build/flow/` and runs again only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed database to the floorplan, spare and scan targets |
+| `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
 
 `build/` should be a link to a folder outside the checkout, for example under
