@@ -6,6 +6,7 @@ SIGNOFF       = signoff run signoff/cdfe.toml
 SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
+include flow/full.mk
 
 .PHONY: test model-test golden golden-check function reset-check scan-flush early
 

@@ -56,3 +56,10 @@ set_input_delay  {*}$outside -max $test_input  [get_ports {scan_in[8]}]
 set_input_delay  {*}$outside -min 0.0          [get_ports {scan_in[8]}]
 set_output_delay {*}$outside -max $test_output [get_ports {scan_out[8]}]
 set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[8]}]
+
+# ------------------------------------------------------------------------------
+# Design rules
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8, restated so that every repair step holds it
+set_max_fanout 8 [current_design]

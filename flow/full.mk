@@ -1,0 +1,73 @@
+# ==============================================================================
+# full.mk              Clock tree, routing and finishing targets
+# ==============================================================================
+
+FLOW_CTS_INPUTS   = $(FLOW_MK_DIR)/cts.mk $(addprefix $(FLOW_MK_DIR)/,cts_macros.tcl cts.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_MK_DIR)/route.mk $(addprefix $(FLOW_MK_DIR)/,route_layers.tcl global_route.tcl detail_route.tcl)
+FLOW_FINAL_INPUTS = $(FLOW_MK_DIR)/finish.mk
+
+FLOW_LIBS = $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p'
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/cts.key: FORCE
+	$(call flow_key,$(FLOW_CTS_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/route.key: FORCE
+	$(call flow_key,$(FLOW_ROUTE_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/final.key: FORCE
+	$(call flow_key,$(FLOW_FINAL_INPUTS),klayout -v)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route final clock-report
+
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/routed.odb
+final: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/cts.key
+	$(ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
+
+# Global routing fails rather than leave overflow, so detailed routing starts
+# only from a clean global route, which is kept as a database of its own.
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.key
+	$(ORFS) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/global_routed.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
+
+FLOW_FILL_RULES = $(FLOW_BUILD)/objects/ihp-sg13g2/cdfe/base/fill.json
+
+$(FLOW_FILL_RULES): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	@mkdir -p $(dir $@)
+	python3 -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['TopMetal2']; \
+	  json.dump(rules, open(sys.argv[2], 'w'), indent=2)" $< $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.key $(FLOW_FILL_RULES)
+	$(ORFS) do-finish do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# Reports the latest database with a tree, or the one named by CLOCK_DB, in
+# functional mode, where scan_en and test_mode reach no register.
+CLOCK_DB  ?= $(lastword $(wildcard $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/routed.odb))
+CLOCK_SDC ?= constraints/cdfe_func.sdc
+
+clock-report:
+	cd $(FLOW_ROOT) && CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) \
+	  CLOCK_SLOW_LIBS="$$($(call FLOW_LIBS,SLOW))" CLOCK_FAST_LIBS="$$($(call FLOW_LIBS,FAST))" \
+	  openroad -exit -no_splash scripts/clock_report.tcl
