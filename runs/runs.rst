@@ -56,3 +56,23 @@ reached does not give.
      - \-
      - 880,392
      - trial_netlist.rst, gain width 10
+   * - pass-1 tree
+     - f24aa5d
+     - clock tree
+     - +0.076
+     - 0
+     - +0.050
+     - \-
+     - \-
+     - \-
+     - first_pass.rst
+   * - pass-1 route
+     - f24aa5d
+     - detailed route, stopped
+     - -0.015
+     - -0.024
+     - -0.207
+     - 0
+     - 9,027
+     - \-
+     - first_pass.rst, global-route timing
