@@ -26,18 +26,19 @@ run have not been made yet, so every layout, timing and deck check of
 
 The next table gives the requirements' targets against the measured figures.
 Runs are named as in runs/runs.rst; trial-2 is the placement of commit
-f24aa5d, and the function figures come from commit 23932e5.
+f24aa5d, pass-1 the clock tree and routing that continued from it, and the
+function figures come from commit 23932e5.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | WNS +0.374 ns, TNS 0, after placement with ideal clocks | trial-2 | open: no clock tree or routing yet |
-| Hold | met at slow and fast, 50 ps uncertainty | -0.480 ns at fast before the clock tree (SRAM input pins) | trial-2 | open |
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | WNS +0.374 ns after placement (ideal clocks), +0.076 ns after the clock tree, -0.015 ns at global route | trial-2, pass-1 | open: not routed |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.050 ns at fast after the clock tree (613 hold buffers), -0.207 ns at global route | pass-1 | open |
 | Throughput | 264 cycles per exposure row, sustained | 264 | bench run `workload` | met |
 | Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | all bench runs | met |
 | Outline | 5:1 strip | 3,893.40 x 778.68 um | trial-2 | met |
 | Starting utilization, spares included | 52% | 52.0% | trial-2 | met |
 | Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 1.97%, farthest cell 56.7 um, 333 groups, 30 flops | trial-2, `make check-floorplan` | met at placement |
-| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | grid on Metal1, Metal5 and TopMetal1; signals not routed yet | trial-2 | open |
+| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | grid on Metal1, Metal5 and TopMetal1; detailed routing stopped at 9,027 violations, no wire above Metal5 | trial-2, pass-1 | open |
 | Static IR drop | 2% per rail | 0.53% VDD, 1.07% VSS, an estimate at placement (127 mW, default activity, typical corner) | trial-2 | estimate; sign-off `ir` not run |
 | Cell count | about 30,000, gain width 10 to 14 bits | 50,671 synthesized at 10 bits | trial-2 | missed (signoff/pending `cell_estimate`) |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | trial-2, `make scan-flush` | met at placement |
@@ -50,8 +51,13 @@ Open items beyond the table:
 - The lanes are placed freely between the SRAM stacks rather than as ordered
   columns. Column fences were tried and cost 0.9 ns of slack and twice the
   congestion estimate (runs/fences.rst).
-- The clock tree with the SRAM clock advance, routing, GDS, the hand-off views
-  and the full `signoff run` are the next work.
+- The first clock tree and routing pass (runs/first_pass.rst) met setup and
+  hold after the tree, with the SRAM clocks 0.38 to 0.49 ns early at slow, but
+  the port registers lie up to 0.317 ns from the mean arrival (300 ps
+  allowed), and detailed routing did not converge (9,027 violations after
+  three passes) because the mouth of the south coefficient channel forced
+  Metal2 to carry the reserve. Widening the channels, a leaner clock tree,
+  GDS, the hand-off views and the full `signoff run` are the next work.
 - The design is one flat level, so no flat-timing script is needed.
 
 ## Use
@@ -60,6 +66,7 @@ Open items beyond the table:
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`): model tests, golden vectors, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each keeps its database in `build/flow/` and runs again only when the content of its inputs changes |
+| `make cts`, `make route`, `make final`, `make clock-report` | clock tree and repair, routing, fill and GDS, and the skew and insertion report |
 | `make check-floorplan` | holds the placed database to the floorplan, spare and scan targets |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
