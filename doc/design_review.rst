@@ -32,7 +32,7 @@ named by their ``+test=`` argument.
      - Delaying the SRAM clock raises the macros' input hold need to 1.2 ns at slow.
      - serious
      - SRAM clocks are advanced about 0.4 ns against their registers.
-     - not yet run, needs the clock tree
+     - scripts/clock_report.tcl on the pass-1 tree (runs/first_pass.rst): 0.38 to 0.49 ns early at slow, input hold +0.07 ns slow and +0.05 ns fast; routed figures still to come
    * - R3
      - Stage 6 loaded one cycle late, row edges took OB or next-row neighbours, and gated stages froze in blanking.
      - serious
@@ -62,7 +62,7 @@ named by their ``+test=`` argument.
      - The A1 flop would load a full clock leaf to 9 sinks.
      - serious
      - Spare flops are clocked from ungated leaves in A0, counted within the 8.
-     - not yet run, needs the clock tree
+     - scripts/clock_report.tcl on the pass-1 tree: all 30 spare flops on ungated leaves of 2 to 8 sinks; the A1 electrical check is still to come
    * - R9
      - The row noise removed the dark pedestal a second time.
      - serious
