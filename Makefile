@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
 include flow/full.mk
+include flow/views.mk
 
 .PHONY: test model-test golden golden-check function reset-check scan-flush early
 

@@ -42,3 +42,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave takes a transfer in its setup phase, or in an access phase whose setup fell in reset, so PENABLE adds nothing; registers are words and the byte offset is ignored"

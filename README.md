@@ -66,7 +66,8 @@ Open items beyond the table:
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`): model tests, golden vectors, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each keeps its database in `build/flow/` and runs again only when the content of its inputs changes |
-| `make cts`, `make route`, `make final`, `make clock-report` | clock tree and repair, routing, fill and GDS, and the skew and insertion report |
+| `make cts`, `make route`, `make final`, `make clock-report` | clock tree and repair, routing, fill and GDS, and the skew and insertion report; `final` has not yet run to its end |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode; tested on a database before routing only |
 | `make check-floorplan` | holds the placed database to the floorplan, spare and scan targets |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
