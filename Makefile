@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/full.mk
 include flow/views.mk
 
-.PHONY: test model-test golden golden-check function reset-check scan-flush early
+.PHONY: test model-test golden golden-check function reset-check scan-flush early signoff
 
 # ------------------------------------------------------------------------------
 # Landing checks
@@ -37,3 +37,15 @@ function:
 
 early: $(FLOW_BUILD)/placed.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Rebuilds the layout and the hand-off views from the committed files, runs
+# the project's own checks on them, and then the whole sign-off, whose figures
+# go to runs/signoff.csv. It takes hours, so it stays out of CI.
+signoff: final views check-floorplan reset-check
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb
+	scripts/scan_flush.sh $(FLOW_BUILD)/final.odb
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --record

@@ -102,13 +102,15 @@ The formatter's line timing rests on the fixed latency in the next table.
 4 APB and test
 ==============
 
-The APB pins lie on the west edge on Metal3 at the heights of the two SRAM
-channels: PADDR, PWDATA and the controls between 517 and 604 um, PRDATA,
-PREADY and PSLVERR between 207 and 262 um. Their input and output budgets are
-8 ns at 50 MHz. ``test_mode``, ``scan_en``, ``scan_in[8:0]`` and
-``scan_out[8:0]`` lie below them, between 174 and 206 um. In use,
-``test_mode`` and ``scan_en`` are tied to 0. In scan shift both clocks run at
-25 MHz with both test controls at 1, and chain 8 is the APB-domain chain.
+The APB and test pins lie on the west edge on Metal5, at the heights of the
+two coefficient SRAM channels. PCLK, PRESETN, PSEL, PENABLE, PWRITE, PADDR and
+PWDATA lie between 517 and 645 um, PRDATA, PREADY and PSLVERR between 184 and
+262 um, and ``test_mode``, ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``
+between 133 and 182 um. The exact position of every pin is written to
+``build/views/cdfe_pins.csv`` by ``make views``. Their input and output budgets are
+8 ns at 50 MHz. In use, ``test_mode`` and ``scan_en`` are tied to 0. In scan
+shift both clocks run at 25 MHz with both test controls at 1, and chain 8 is
+the APB-domain chain.
 
 5 Clocks and resets
 ===================

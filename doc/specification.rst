@@ -258,7 +258,9 @@ The row-noise estimate needs the whole OB part of its row. OB beat 7 is
 captured on edge ``C0 + 7`` (``C0`` is beat 0's capture edge) and its CDS on
 ``C0 + 8``. The clip, the eight-value sum, the accumulation and the mean load
 on edges ``C0 + 9`` to ``C0 + 12``, and the broadcast registers in each lane
-group on ``C0 + 13``. The first active beat (beat 8) loads stage 8 on
+group on ``C0 + 13``. The two lane groups' broadcast registers hold the same
+value on the same clock, and synthesis merges them into one 13-bit register
+whose outputs are buffered to all eight lanes. The first active beat (beat 8) loads stage 8 on
 ``C0 + 16``, which leaves two cycles of margin. The estimate of the row
 before is used by that row's last beat on ``C0 + 7`` at the latest (row
 before ending at beat 263 on ``C0 - 1``), so one broadcast register serves.
@@ -477,16 +479,29 @@ the middle.
    East end          delay0 to delay3 stacked four high, flush with the east edge
    ================  ==================================================================
 
-In each stack the macros are R0, MX, R0 and MX from north to south. Each pair
-faces its pins (all on the bottom edge, Metal2) into a shared channel of about
-90 to 100 um, which holds the macros' capture and launch registers and a line
-of spare sites. The middle MX and R0 macros abut with only a power halo. Soft
-blockages keep other logic out of the channels' mouths.
+In each stack the macros are R0, MX, R0 and MX from north to south, and the
+outer two are flush with the core's north and south edges. Each pair faces its
+pins (all on the bottom edge, Metal2) into a shared channel, which holds the
+macros' capture and launch registers and two lines of spare sites. The middle
+MX and R0 macros abut with only a power halo. The two channels share what is
+left of the core height, 142.2 um each with the trial netlist. Every net of a
+pair leaves its channel sideways on Metal3 and Metal5, about 350 to 420 nets a
+channel, and a channel of 100 um left no routing reserve at its mouth
+(runs/first_pass.rst). Soft blockages keep other logic out of the channels'
+mouths.
 
 The ADC sample pins of lane ``i`` lie on the north edge above lane ``i``, and
 the formatter pins of lane ``i`` on the south edge below it. Markers,
 ``pix_clk`` and ``pix_rst_n`` are at the centre of the north edge. APB and test
-pins are on the west edge at the heights of the channels.
+pins are on the west edge on Metal5 at the heights of the channels, the APB
+inputs at the northern channel and the APB outputs and test pins at the
+southern one, each 1 um clear of the grid's straps. The global router treats
+Metal5 over a macro as blocked, since Metal4 below it is obstructed and the
+layer above it is outside the signal range, so these nets cross the stack
+through the channels. Their port buffers are fixed just east of each
+channel's mouth before global placement, so that the APB logic is drawn east
+of the stack and out of the channels, and the wire between pin and buffer is
+kept from repair, because a repeater on it would land in a channel.
 
 The block grid is given in the next table. The TopMetal1 straps are the
 block's supply pins. TopMetal2 is the die's, and signals use Metal1 to Metal5
@@ -500,7 +515,7 @@ only.
    Metal1      0.44 um  every row                                rails
    Metal5      2.0 um   a VDD and VSS pair every 75.6 um         horizontal straps, centred in a row
    TopMetal1   2.2 um   each net every 37.8 um, interleaved      vertical straps, supply pins
-   Metal5      2.0 um   20 um over each SRAM                     crosses the Metal4 supply pins
+   Metal5      2.0 um   a VDD and VSS pair every 20 um           crosses the SRAM Metal4 supply pins
    ==========  =======  =======================================  ==================================
 
 Metal5 and the rails run the same way, so the rails join TopMetal1 through
@@ -523,7 +538,7 @@ Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. They gate each lane stage on its valid bit, the estimator
 accumulators and the configuration registers.
 
-Full scan covers every flop but the spares. Chains 0 to 7 are in the pixel
+Full scan covers every flop but the unused spares. Chains 0 to 7 are in the pixel
 domain and chain 8 in the APB domain. They are stitched by location after
 global placement, never mix clock domains and never end on a synchroniser's
 first stage. In scan shift both clocks run at 25 MHz and ``scan_en`` and
@@ -535,9 +550,8 @@ first stage. In scan shift both clocks run at 25 MHz and ``scan_en`` and
 Spares are 2% of standard-cell area, placed after global placement with inputs
 tied. The number of sites follows from the 60 um rule and their contents from
 the 2% budget. The sites are a staggered lattice between the two stacks,
-dense enough that every point is within 56.5 um of a site, a line along each
-SRAM channel and along the strips above and below each stack, and a site of
-its own for any cell still beyond 58.5 um. Every site holds a tie cell, an
+dense enough that every point is within 56.5 um of a site, two lines along
+each SRAM channel, and a site of its own for any cell still beyond 58.5 um. Every site holds a tie cell, an
 inverter, a NAND2, a NOR2 and a MUX2 in one row. Six full sites, each with a
 scan flop and a second MUX2, stand beside the estimator's mean register and
 two beside the status register. The area left in the budget goes to scan
@@ -551,7 +565,11 @@ Revision A1 adds a clamp to +-256 codes between the estimator's mean register
 and the lane-group broadcast registers, and the sticky write-one-to-clear bit
 PIX_STATUS.RN_SATURATED. In A0 that path is only wire, and the status bit
 reads 0 with its read select and clear strobe kept as nets that spares can
-reach.
+reach. In A1 the bit is set on every row whose mean is clamped when it loads
+the broadcast register, OB rows included and whatever CTRL.ROWNOISE_EN holds.
+It is reset with the other sticky bits, and a clamp in the same cycle as a
+write-one clear leaves it set. ROW_NOISE keeps reading the unclamped mean.
+The spare flop that holds the bit joins the nearest scan chain.
 
 13 Budgets
 ==========

@@ -29,7 +29,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CDFE_FLOW_SDC          = $(SDC_FILE)
 
 export SETUP_SLACK_MARGIN     = 0.0
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.08
 
 # The stock metric reports search paths from the ports, whose delays now refer
 # to a register clock pin behind the scan_en clock gates, and on this kit such

@@ -37,3 +37,12 @@ export MAX_ROUTING_LAYER      = Metal5
 
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# Metal5 straps, in rows for the block grid and in um over each SRAM. The pin
+# placement in floorplan.tcl keeps the west pins clear of the first.
+export CDFE_STRAP_WIDTH       = 2.0
+export CDFE_CORE_STRAP_PITCH  = 20
+export CDFE_CORE_STRAP_OFFSET = 2.5
+export CDFE_SRAM_STRAP_PITCH  = 20.0
+export CDFE_SRAM_STRAP_OFFSET = 5.0
+export CDFE_SRAM_STRAP_GAP    = 4.0

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # ORFS sources this file inside a procedure.
-global die_x1 die_y1 track_x track_y vertical_layer horizontal_layer
+global die_x1 die_y1 track_x track_y vertical_layer horizontal_layer core_straps strap_width
 
 set block [ord::get_db_block]
 
@@ -50,22 +50,21 @@ set macro_height [microns [[[lindex $coef_stack 0] getMaster] getHeight]]
 set coef_width   [microns [[[lindex $coef_stack 0] getMaster] getWidth]]
 set delay_width  [microns [[[lindex $delay_stack 0] getMaster] getWidth]]
 
-# The middle MX and R0 macros share only a power halo. The two channels, each
-# between a pair whose pins face it, take up to 100 um of the core height, and
-# any height left over becomes rows above and below the stack.
+# The middle MX and R0 macros share only a power halo. The outer macros sit
+# flush with the core's top and bottom edges, so that the two channels, each
+# between a pair whose pins face it, take all the height that is left. Every
+# net of a pair leaves its channel sideways, and a 100 um channel left its
+# mouth without room on Metal3 and Metal5.
 set middle_gap   4.0
-set row_height   3.78
 set free_height  [expr {$core_y1 - $core_y0 - 4 * $macro_height - $middle_gap}]
-set channel      [expr {min(100.0, $free_height / 2.0)}]
-set strip        [expr {floor(($free_height - 2 * $channel) / 2.0 / $row_height) * $row_height}]
-set channel      [expr {floor(($free_height - 2 * $strip) / 2.0 * 200) / 200.0}]
-if {$channel < 80.0} {
-  utl::warn FLW 903 [format "SRAM channel is %.1f um, under 80 um" $channel]
+set channel      [expr {floor($free_height / 2.0 * 200) / 200.0}]
+if {$channel < 120.0} {
+  utl::warn FLW 903 [format "SRAM channel is %.1f um, under 120 um" $channel]
 }
 
 # North to south: R0 with its pins down, MX with its pins up, and again.
-set stack_y0     [expr {$core_y0 + $strip}]
-set stack_y1     [expr {$core_y1 - $strip}]
+set stack_y0     $core_y0
+set stack_y1     $core_y1
 set macro_y [list \
   [expr {$stack_y1 - $macro_height}] \
   [expr {$stack_y1 - 2 * $macro_height - $channel}] \
@@ -177,10 +176,49 @@ for {set lane 0} {$lane < 8} {incr lane} {
 place_pin_row {adc_valid adc_frame_start adc_row_start pix_clk pix_rst_n adc_short adc_ob_row} north $centre_x0 $centre_x1
 place_pin_row {fmt_valid fmt_frame_start fmt_line_start fmt_line_end fmt_frame_end} south $centre_x0 $centre_x1
 
-# APB and test pins at the channel heights, north channel first
+# APB and test pins at the channel heights
+#
+# The global router blocks Metal5 over a macro, since Metal4 below it is
+# obstructed and TopMetal1 above it is out of the signal range, so nothing
+# crosses the stack but through its channels. The pins lie on Metal5 along
+# the channels, 1 um clear of the block grid's straps, and their buffers stand
+# east of the stack (port_buffers.tcl), so that only the pins' own wires run
+# through the channels.
+set strap_width   $::env(CDFE_STRAP_WIDTH)
+set row_height    3.78
+set core_straps   {}
+for {set y [expr {$core_y0 + $::env(CDFE_CORE_STRAP_OFFSET) * $row_height}]} {$y < $core_y1} \
+    {set y [expr {$y + $::env(CDFE_CORE_STRAP_PITCH) * $row_height}]} {
+  lappend core_straps $y [expr {$y + $row_height}]
+}
+
+# Free Metal5 tracks, every second one, between two heights
+proc pin_heights {y0 y1} {
+  global track_y core_straps strap_width
+  set heights {}
+  for {set y [expr {ceil($y0 / $track_y) * $track_y}]} {$y < $y1} {set y [expr {$y + 2 * $track_y}]} {
+    set clear 1
+    foreach centre $core_straps {
+      if {abs($y - $centre) < $strap_width / 2.0 + 1.0} { set clear 0 }
+    }
+    if {$clear} { lappend heights $y }
+  }
+  return $heights
+}
+
 set pin_margin 6.0
 set apb_in  [concat apb_pclk apb_presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 15 0] [bus apb_pwdata 31 0]]
 set apb_out [concat [bus apb_prdata 31 0] apb_pready apb_pslverr test_mode scan_en [bus scan_in 8 0] [bus scan_out 8 0]]
 foreach names [list $apb_in $apb_out] top $channel_top bottom $channel_bottom {
-  place_pin_row [lreverse $names] west [expr {$bottom + $pin_margin}] [expr {$top - $pin_margin}]
+  set heights [pin_heights [expr {$bottom + $pin_margin}] [expr {$top - $pin_margin}]]
+  if {[llength $heights] < [llength $names]} {
+    utl::error FLW 904 "[llength $names] west pins but [llength $heights] free Metal5 tracks in the channel at $bottom um"
+  }
+  set step [expr {[llength $heights] / double([llength $names])}]
+  set i 0
+  foreach name [lreverse $names] {
+    set y [lindex $heights [expr {int(($i + 0.5) * $step)}]]
+    place_pin -pin_name $name -layer Metal5 -location [list 0.0 $y] -pin_size {1.00 0.20} -force_to_die_boundary
+    incr i
+  }
 }

@@ -30,7 +30,7 @@ FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_JSON) $(FLOW_SDC) $(FLOW_MK_DIR)/conf
 FLOW_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/floorplan.mk \
                         $(addprefix $(FLOW_MK_DIR)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl floorplan.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_MK_DIR)/place.mk \
-                        $(addprefix $(FLOW_MK_DIR)/,place.tcl spares.tcl scan_chains.tcl placed.tcl)
+                        $(addprefix $(FLOW_MK_DIR)/,place.tcl port_buffers.tcl spares.tcl scan_chains.tcl placed.tcl)
 
 FLOW_ORFS_FILES = $(wildcard $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
                     $(FLOW_HOME)/scripts/*.script $(FLOW_HOME)/platforms/ihp-sg13g2/*.mk \

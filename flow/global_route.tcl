@@ -3,12 +3,43 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# global_connect skips dont_touch cells, so any supply pin it left open is
+# joined to its net here.
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} continue
+    switch [[$iterm getMTerm] getSigType] {
+      POWER  { $iterm connect [$block findNet VDD]; incr joined }
+      GROUND { $iterm connect [$block findNet VSS]; incr joined }
+    }
+  }
+  $inst setDoNotTouch $held
+}
+puts "Supply pins joined after global_connect: $joined"
+
+# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 
 # The margin leaves room for the detours that detailed routing adds.
 repair_antennas -iterations 5 -ratio_margin $::env(CDFE_ANTENNA_MARGIN)
 check_placement -verbose
+global_connect
+
+# The diodes load the nets they protect, so slew and hold are repaired again.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -35,8 +35,9 @@ add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.
 # TopMetal1 vias and leaves it floating (PDN-0179). Each strap is therefore
 # centred in a row, VDD in the third row and VSS in the fourth, every 20 rows.
 # Their 2.0 um leaves 0.58 um to the via pads of the rails on either side.
-add_pdn_stripe  -grid core -layer Metal5    -width 2.00 -pitch [expr {20 * $row_height}] \
-  -offset [expr {2.5 * $row_height}] -spacing [expr {$row_height - 2.00}] -starts_with POWER
+set strap_width $::env(CDFE_STRAP_WIDTH)
+add_pdn_stripe  -grid core -layer Metal5    -width $strap_width -pitch [expr {$::env(CDFE_CORE_STRAP_PITCH) * $row_height}] \
+  -offset [expr {$::env(CDFE_CORE_STRAP_OFFSET) * $row_height}] -spacing [expr {$row_height - $strap_width}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -50,7 +51,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
-add_pdn_stripe  -grid sram -layer Metal5 -width 2.00 -pitch 20.00 -offset 5.00 -spacing 4.0
+add_pdn_stripe  -grid sram -layer Metal5 -width $strap_width -pitch $::env(CDFE_SRAM_STRAP_PITCH) \
+  -offset $::env(CDFE_SRAM_STRAP_OFFSET) -spacing $::env(CDFE_SRAM_STRAP_GAP)
 
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

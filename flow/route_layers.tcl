@@ -4,11 +4,11 @@
 
 # The reserve set at floorplan for routing is overwritten by the lighter one
 # that placement reads, and the database keeps the last, so it is set again
-# here. Every net of an SRAM pair leaves its 100 um channel sideways, and the
-# mouth of the south coefficient channel still overflowed Metal3 and Metal5 by
-# 6 tracks with 0.10 and 0.05 held back, so the horizontal layers keep none.
+# here. Metal2 carries most pin access, so its reserve pushes vertical wires up
+# to Metal4. The channels' nets all leave sideways on Metal3 and Metal5, which
+# keep less back.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.00
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.00
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10

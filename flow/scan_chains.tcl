@@ -57,38 +57,8 @@ proc clock_root {net} {
   return $net
 }
 
-# Adds a buffer between a port and its net where the port has none.
-proc port_buffer {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  set net   [$bterm getNet]
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  if {$input} {
-    foreach iterm [$net getITerms] {
-      if {[is_buffer [$iterm getInst]]} { return [[[$iterm getInst] findITerm X] getNet] }
-    }
-  } else {
-    set iterm [driver $net]
-    if {$iterm ne "" && [is_buffer [$iterm getInst]]} { return [[[$iterm getInst] findITerm A] getNet] }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_port_buffer]
-  set inner  [odb::dbNet_create $block ${name}_port_net]
-  set pin [$bterm getBBox]
-  $buffer setLocation [$pin xMin] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  if {$input} {
-    set loads [lmap iterm [$net getITerms] { set iterm }]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-    foreach iterm $loads { $iterm disconnect; $iterm connect $inner }
-  } else {
-    set source [driver $net]
-    if {$source ne ""} { $source disconnect; $source connect $inner }
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
-  }
-  return $inner
-}
+# Scan ports share the west port buffers, fixed east of the coefficient stack.
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # ------------------------------------------------------------------------------
 # Scan flops by domain
@@ -219,8 +189,11 @@ foreach order $chains {
     if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
   }
   foreach iterm [lmap iterm [$outer getITerms] { set iterm }] {
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $previous
+    [$iterm getInst] setDoNotTouch $held
   }
   odb::dbNet_destroy $outer
 

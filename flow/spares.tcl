@@ -113,15 +113,19 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 puts [format "Spare lattice: %d rows %.1f um apart, sites %.1f um apart in a row" $rows $pitch_y $pitch_x]
 
-# A line along the middle of each channel, and of the rows above and below a
-# stack, spaced so that cells against the macro edges stay in reach.
+# Lines along each channel, as many as its height needs, spaced so that cells
+# against the macro edges stay in reach.
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
-  set half  [expr {($y1 - $y0 - $row_height) / 2.0}]
+  set lines [expr {max(1, int(ceil(($y1 - $y0 - $row_height) / (1.6 * $lattice_reach))))}]
+  set half  [expr {($y1 - $y0 - $row_height) / (2.0 * $lines)}]
   set step  [expr {2.0 * sqrt(max(1.0, $lattice_reach * $lattice_reach - $half * $half))}]
   set count [expr {int(ceil(($x1 - $x0) / $step))}]
-  for {set i 0} {$i < $count} {incr i} {
-    lappend sites [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $count}] [expr {($y0 + $y1) / 2.0}] channel]
+  for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {$y0 + ($line + 0.5) * ($y1 - $y0) / $lines}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend sites [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $count}] $y channel]
+    }
   }
 }
 
@@ -324,6 +328,13 @@ proc nearest_clock {x y} {
 
 # Rows already holding a group, as x spans
 set taken [dict create]
+
+# Cells fixed before global placement, the west port buffers, hold their spans.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 -
+  dict lappend taken [expr {int(round(($y0 - $core_y0) / $row_height))}] [list $x0 $x1]
+}
 
 proc row_free {row x0 x1} {
   global taken

@@ -61,7 +61,7 @@ $(VIEWS_DIR)/timing.key: FORCE
 
 .PHONY: views
 
-views: $(addprefix $(VIEWS_DIR)/cdfe,.gds .lef .v $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
+views: $(addprefix $(VIEWS_DIR)/cdfe,.gds .lef .v _pins.csv $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
 
 # The final database and GDS come with the flow's last stage.
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.gds ;
@@ -97,3 +97,8 @@ $(VIEWS_DIR)/cdfe_%.lib: $(VIEWS_DIR)/cdfe.v $(VIEWS_DIR)/cdfe_%.spef $(VIEWS_DI
 
 $(VIEWS_DIR)/cdfe_%.sdc: $(VIEWS_DIR)/cdfe.v $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cdfe_%.spef) $(VIEWS_DIR)/timing.key
 	$(call views_session,constraints,VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODE=$*)
+
+# Pin table for the neighbour blocks, which fails on a pin off its edge
+$(VIEWS_DIR)/cdfe_pins.csv: $(VIEWS_DB) $(FLOW_ROOT)/scripts/pin_definitions.tcl
+	@mkdir -p $(VIEWS_DIR)
+	cd $(FLOW_ROOT) && PINS_DB=$(VIEWS_DB) PINS_OUT=$@ openroad -no_init -exit -no_splash scripts/pin_definitions.tcl

@@ -203,8 +203,8 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
     }
   }
   lassign $widths upper middle lower
-  result [expr {$upper >= 80 && $upper <= 110 && $lower >= 80 && $lower <= 110 && $middle < 10}] "channels $side" \
-    "$upper and $lower um between facing pairs (80 to 110), $middle um between the middle pair"
+  result [expr {$upper >= 120 && $lower >= 120 && abs($upper - $lower) < 1.0 && $middle < 10}] "channels $side" \
+    "$upper and $lower um between facing pairs (120 or more, equal), $middle um between the middle pair"
 }
 
 # ------------------------------------------------------------------------------
@@ -296,18 +296,40 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 result $lanes_ok "lane pins" "lane i's samples above and pixels below lane i, lanes in order west to east"
 
+# West pins lie at the coefficient channels' heights on Metal5, clear of the grid's straps.
+set stack_spans {}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  if {$x0 <= $core_x0 + 0.01} { lappend stack_spans [list $y0 $y1] }
+}
+set stack_x1 0
+foreach inst [stack RM_IHPSG13_1P_256x64_c2_bm_bist] {
+  set stack_x1 [expr {max($stack_x1, [[$inst getBBox] xMax])}]
+}
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal5" || [$box xMin] > $stack_x1} continue
+      if {[$box getDX] < [$box getDY] * 10} continue
+      lappend straps [list [microns [$box yMin]] [microns [$box yMax]]]
+    }
+  }
+}
 set outside {}
 foreach entry $west_y {
   lassign $entry name y
-  set inside 0
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x0 <= $core_x0 + 0.01 && $y > $y0 && $y < $y1} { set inside 1 }
-  }
-  if {!$inside} { lappend outside $name }
+  set bterm [$block findBTerm $name]
+  set layer [lsort -unique [lmap pin [$bterm getBPins] { lmap box [$pin getBoxes] { [$box getTechLayer] getName } }]]
+  set over 0
+  foreach span $stack_spans { if {$y > [lindex $span 0] && $y < [lindex $span 1]} { set over 1 } }
+  set clear 1
+  foreach strap $straps { if {$y > [lindex $strap 0] - 0.5 && $y < [lindex $strap 1] + 0.5} { set clear 0 } }
+  if {!$over || !$clear || $layer ne "Metal5"} { lappend outside "$name:$layer:[format %.2f $y]" }
 }
-result [expr {![llength $outside]}] "west pin heights" \
-  [expr {[llength $outside] ? "outside the channels: [lrange $outside 0 9]" : "every west pin at a channel's height"}]
+result [expr {[llength $west_y] && [llength $stack_spans] == 2 && [llength $straps] && ![llength $outside]}] "west pins" \
+  [expr {[llength $outside] ? "off the channels, off Metal5 or on a strap: [lrange $outside 0 9]" : "[llength $west_y] pins on Metal5 at the coefficient channels, clear of [llength $straps] strap shapes"}]
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -41,10 +41,21 @@ proc carried {net} {
   return $reached
 }
 
+# A spare flop whose scan enable is still tied is unused. One that a respin
+# put to use is in a chain like any other flop.
+proc tied_off {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]] && [tied_off [$inst findITerm SCE]]} continue
   dict set scan_flops $inst 0
 }
 
