@@ -3,10 +3,12 @@
 # ==============================================================================
 
 FLOW_CTS_INPUTS   = $(FLOW_MK_DIR)/cts.mk $(addprefix $(FLOW_MK_DIR)/,cts_macros.tcl cts.tcl)
-FLOW_ROUTE_INPUTS = $(FLOW_MK_DIR)/route.mk $(addprefix $(FLOW_MK_DIR)/,route_layers.tcl global_route.tcl detail_route.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_MK_DIR)/route.mk $(addprefix $(FLOW_MK_DIR)/,route_layers.tcl global_route.tcl detail_route_pre.tcl detail_route.tcl)
+FLOW_ECO_INPUTS   = $(FLOW_MK_DIR)/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_MK_DIR)/finish.mk
 
-FLOW_LIBS = $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p'
+FLOW_LIBS  = $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p'
+FLOW_PRINT = $(ORFS) print-$(1) | sed -n 's/^$(1): //p'
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -18,6 +20,9 @@ $(FLOW_BUILD)/cts.key: FORCE
 $(FLOW_BUILD)/route.key: FORCE
 	$(call flow_key,$(FLOW_ROUTE_INPUTS),openroad -version)
 
+$(FLOW_BUILD)/eco.key: FORCE
+	$(call flow_key,$(FLOW_ECO_INPUTS),openroad -version)
+
 $(FLOW_BUILD)/final.key: FORCE
 	$(call flow_key,$(FLOW_FINAL_INPUTS),klayout -v)
 
@@ -25,10 +30,11 @@ $(FLOW_BUILD)/final.key: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route final clock-report
+.PHONY: cts route eco final clock-report
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/cts.key
@@ -52,7 +58,21 @@ $(FLOW_FILL_RULES): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 	python3 -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['TopMetal2']; \
 	  json.dump(rules, open(sys.argv[2], 'w'), indent=2)" $< $@
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.key $(FLOW_FILL_RULES)
+# Repairs the slew, capacitance and timing misses of the routed block on its
+# extracted parasitics, and reroutes what changed. The result replaces the
+# routed database that the last stage reads.
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco.key
+	@mkdir -p $(FLOW_BUILD)/reports/eco
+	cd $(FLOW_ROOT) && env ECO_DB_IN=$< ECO_DB_OUT=$@.part ECO_REPORTS=$(FLOW_BUILD)/reports/eco \
+	  ECO_SDC=constraints/cdfe_flow.sdc ECO_THREADS=$(FLOW_CORES) FLOW_HOME=$(FLOW_HOME) \
+	  ECO_SLOW_LIBS="$$($(call FLOW_LIBS,SLOW))" ECO_FAST_LIBS="$$($(call FLOW_LIBS,FAST))" \
+	  DONT_USE_CELLS="$$($(call FLOW_PRINT,DONT_USE_CELLS))" FILL_CELLS="$$($(call FLOW_PRINT,FILL_CELLS))" \
+	  openroad -exit -no_splash $(FLOW_MK_DIR)/eco.tcl > $(FLOW_BUILD)/reports/eco/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/reports/eco/eco.log; exit 1; }
+	mv $@.part $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.key $(FLOW_FILL_RULES)
 	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc

@@ -28,19 +28,25 @@ puts "Supply pins joined after global_connect: $joined"
 # Antennas
 # ------------------------------------------------------------------------------
 
-# The margin leaves room for the detours that detailed routing adds.
+# The margin leaves room for the detours that detailed routing adds. The
+# west pins' wires are dont_touch, which would refuse their diodes, so they
+# are released for the repair alone.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas -iterations 5 -ratio_margin $::env(CDFE_ANTENNA_MARGIN)
+foreach net $held_nets { $net setDoNotTouch 1 }
 check_placement -verbose
 global_connect
 
-# The diodes load the nets they protect, so slew and hold are repaired again.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design_helper
-repair_timing_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
-global_connect
+# The diodes load the nets they protect, but a repair here crashed the
+# detailed placer inside the router's incremental update (signal 11 in
+# GlobalRouter::addDirtyNet), so slew and hold after the diodes are left to
+# the ECO stage on the routed database.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # ------------------------------------------------------------------------------

@@ -21,6 +21,7 @@ export CDFE_ANTENNA_MARGIN            = 20
 # ------------------------------------------------------------------------------
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT   = 2
+export PRE_DETAIL_ROUTE_TCL           = $(FLOW_DIR)/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL          = $(FLOW_DIR)/detail_route.tcl
 
 # Decap cells break Metal1 spacing next to routed wires, so only plain fill.

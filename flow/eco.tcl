@@ -1,0 +1,144 @@
+# ==============================================================================
+# eco.tcl              Timing and electrical repair on the routed block
+# ==============================================================================
+
+proc fail {message} {
+  puts "ECO FAIL: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { fail "$name is not set" }
+  return $::env($name)
+}
+
+set input   [setting ECO_DB_IN]
+set output  [setting ECO_DB_OUT]
+set reports [setting ECO_REPORTS]
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [setting ECO_[string toupper $corner]_LIBS] { read_liberty -corner $corner $lib }
+}
+if {[catch { read_db $input } message]} { fail "$input is no OpenROAD database ($message)" }
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source [setting ECO_SDC]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_thread_count [setting ECO_THREADS]
+set_dont_use [setting DONT_USE_CELLS]
+
+# OpenRCX with the flow's rules, the same for both corners
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+}
+
+proc figures {title} {
+  puts "$title"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract
+figures "Routed block, before the ECO"
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 3 > $reports/eco_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/eco_before.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Connections of every net, to find the ones that repair changes
+proc connections {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+set before [connections]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# The resizer cannot buffer ahead of an SRAM pin on extracted parasitics
+# (RSZ-3009 in insertBufferBeforeLoads), so it works from placement estimates,
+# and the extracted figures before and after judge the result.
+remove_fillers
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+
+# Cells that are neither new nor resized stay put, so that legalisation moves
+# only what repair changed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed, and nets on resized cells, lose their wires.
+set after   [connections]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name  [$net getName]
+  set dirty [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "Nets rerouted by the ECO: $rerouted"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Route, antennas and fill
+# ------------------------------------------------------------------------------
+
+global_connect
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -droute_end_iter 64 -output_drc $reports/eco_drc.rpt -verbose 1
+if {[repair_antennas]} {
+  detailed_route -droute_end_iter 64 -output_drc $reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.log
+filler_placement [setting FILL_CELLS]
+global_connect
+
+extract
+figures "Routed block, after the ECO"
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 3 > $reports/eco_after.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/eco_after.rpt
+
+write_db $output
