@@ -34,9 +34,14 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_thread_count [setting ECO_THREADS]
 set_dont_use [setting DONT_USE_CELLS]
 
-# OpenRCX with the flow's rules, the same for both corners
+# OpenRCX with the flow's rules, the same for both corners. The timer takes
+# the parasitics only through a SPEF.
+define_process_corner -ext_model_index 0 X
 proc extract {} {
+  global reports
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $reports/eco.spef
+  read_spef $reports/eco.spef
 }
 
 proc figures {title} {
@@ -73,15 +78,27 @@ set before [connections]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# The resizer cannot buffer ahead of an SRAM pin on extracted parasitics
-# (RSZ-3009 in insertBufferBeforeLoads), so it works from placement estimates,
-# and the extracted figures before and after judge the result.
+# Repair works on the extracted parasitics, since detours in the routing make
+# wires far longer than placement estimates them. Where hold repair cannot
+# buffer ahead of an SRAM pin on them (RSZ-3009 in insertBufferBeforeLoads),
+# it is run again from placement estimates, and the extracted figures after
+# the ECO judge the result.
+# The west port buffers are dont_touch only to keep repair off their pin
+# wires during placement. Here they would stop a buffer ahead of a scan chain
+# end (RSZ-3006), so they are released.
+foreach inst [$block getInsts] {
+  if {[string match *_port_buffer [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
 remove_fillers
-estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.08
+if {[catch { repair_timing -hold -hold_margin 0.08 } message]} {
+  utl::warn FLW 950 "Hold repair on extracted parasitics stopped ($message), repeated on placement estimates"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.08
+}
 
 # Cells that are neither new nor resized stay put, so that legalisation moves
 # only what repair changed.
@@ -119,6 +136,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets rerouted by the ECO: $rerouted"
+
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------

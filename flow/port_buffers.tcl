@@ -59,22 +59,24 @@ proc west_port_location {master y} {
 }
 
 # Adds a buffer between a port and its net where the port has none, and
-# returns the net on the logic side.
+# returns the net on the logic side. The names carry no brackets, which the
+# SPEF reader would miss inside a name.
 proc port_buffer {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set net   [$bterm getNet]
   set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set stem  [string map {[ _ ] {}} $name]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getName] eq "${name}_port_buffer"} {
+    if {[$inst getName] eq "${stem}_port_buffer"} {
       return [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
     }
   }
 
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
-  set inner  [odb::dbNet_create $block ${name}_port_net]
+  set buffer [odb::dbInst_create $block $master ${stem}_port_buffer]
+  set inner  [odb::dbNet_create $block ${stem}_port_net]
   if {$input} {
     set loads [$net getITerms]
     [$buffer findITerm A] connect $net
