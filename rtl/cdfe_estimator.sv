@@ -236,8 +236,13 @@ module cdfe_estimator (
     .gated_clk (mean_clk)
   );
 
-  always_ff @(posedge mean_clk) begin
-    noise_mean <= noise_rounded[18:6];
+  // ROW_NOISE reads this register, and reads 0 after a pixel reset.
+  always_ff @(posedge mean_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_mean <= 13'sd0;
+    end else begin
+      noise_mean <= noise_rounded[18:6];
+    end
   end
 
   assign row_noise = {{3{noise_mean[12]}}, noise_mean};
