@@ -13,8 +13,9 @@ The CDFE is one hard block with its supply pins on TopMetal1. It uses Metal1
 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and leaves
 TopMetal2 to the die. The outline is a 5:1 strip, placed between the column
 ADC array on its north edge and the output formatter on its south edge. The
-figures in this document come from the placement of commit f24aa5d (run
-trial-2) and will be checked again on the routed block.
+figures in this document come from the routed block of run pass-2
+(runs/second_pass.rst), and ``make views`` writes every pin's position to
+``build/views/cdfe_pins.csv``.
 
 .. table:: Outline
 
@@ -106,11 +107,10 @@ The APB and test pins lie on the west edge on Metal5, at the heights of the
 two coefficient SRAM channels. PCLK, PRESETN, PSEL, PENABLE, PWRITE, PADDR and
 PWDATA lie between 517 and 645 um, PRDATA, PREADY and PSLVERR between 184 and
 262 um, and ``test_mode``, ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``
-between 133 and 182 um. The exact position of every pin is written to
-``build/views/cdfe_pins.csv`` by ``make views``. Their input and output budgets are
-8 ns at 50 MHz. In use, ``test_mode`` and ``scan_en`` are tied to 0. In scan
-shift both clocks run at 25 MHz with both test controls at 1, and chain 8 is
-the APB-domain chain.
+between 133 and 182 um. Their input and output budgets are 8 ns at 50 MHz.
+In use, ``test_mode`` and ``scan_en`` are tied to 0. In scan shift both
+clocks run at 25 MHz with both test controls at 1, and chain 8 is the
+APB-domain chain.
 
 5 Clocks and resets
 ===================

@@ -150,3 +150,19 @@ between chains, on one with a cut link, and on a database with a pixel and an
 APB flop exchanged between chains. The flush does not exercise a clock gate's
 functional enable (every gate's test enable is ``scan_en``), capture mode or
 shift timing, which static timing covers in the ``shift`` mode.
+
+7 Gate-level runs
+=================
+
+Sign-off runs the bench on the synthesized and on the final netlist, each
+from seeded and all-ones register states. In run pass-2 every run passed on
+both netlists but ``config``, which read ROW_NOISE as 0x30A (synthesized) and
+0x231 (final) after reset where the register map gives 0. The estimator's
+mean register had no reset, and the RTL bench starts every register at 0, so
+only the gate-level runs could see it. The register now resets (commit
+03c934d), and the RTL runs, coverage and mutants pass with it. The gate-level
+runs of the new netlist are still to be made.
+
+The four-state reset check (section 5) watches the outputs without reading
+any register, and ROW_NOISE leaves the block only through a PRDATA read, so it
+could not see the fault either.

@@ -76,3 +76,33 @@ reached does not give.
      - 9,027
      - \-
      - first_pass.rst, global-route timing
+   * - pass-2 A
+     - 5aeabc9
+     - global route, failed
+     - +0.008
+     - 0
+     - +0.079
+     - 75
+     - \-
+     - \-
+     - second_pass.rst, APB pins over the macros, APB logic in the channels
+   * - pass-2 B
+     - 5aeabc9
+     - global route, failed
+     - \-
+     - \-
+     - \-
+     - 39
+     - \-
+     - \-
+     - second_pass.rst, APB port buffers fixed east of the stack
+   * - pass-2
+     - e4c2947
+     - GDS
+     - -2.329
+     - -11.28
+     - -0.027
+     - 0
+     - 0
+     - 881,677
+     - second_pass.rst, APB pins at the channel heights; sign-off figures

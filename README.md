@@ -8,57 +8,62 @@ and the long/short exposure merge, and sends 16-bit HDR pixels to the output
 formatter. It is one flat block in IHP SG13G2 with eight single-port SRAMs,
 built with OpenROAD-flow-scripts.
 
-![Placed CDFE, coloured by unit](doc/images/cdfe_placed.png)
+![Routed CDFE, coloured by unit](doc/images/cdfe_routed.png)
 
-Placed layout of the trial netlist (run trial-2, commit f24aa5d): coefficient SRAMs at the west
-end and delay SRAMs at the east end (grey), lanes 0 to 7 (oranges, pinks,
-olives and cyans), estimator (red), coefficient store (blue), delay store
-(green), APB and pixel control (purple), capture and stage control (brown),
-spare groups (black).
+Routed layout of pass 2 (runs/second_pass.rst): coefficient SRAMs at the west
+end and delay SRAMs at the east end (grey), each pair facing a 142 um channel,
+lanes 0 to 7 (oranges, pinks, olives and cyans), estimator (red), coefficient
+store (blue), delay store (green), APB and pixel control (purple), capture and
+stage control (brown), spare groups (black).
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete: the
-specification, the reference model, the RTL at full size, the testbench and
-the flow through placement. Clock tree, routing, GDS and the full sign-off
-run have not been made yet, so every layout, timing and deck check of
-`signoff` is open (signoff/pending).
+The design is **not signed off**. RTL is frozen (section below). Pass 2 took
+the trial netlist through placement, clock tree, routing, fill and GDS, with
+no overflow at global route and no DRC violation at the end of detailed
+routing, and the whole `signoff run` was made on that GDS (run pass-2). The
+misses it found are in signoff/pending and in the table below. The ECO stage
+that repairs them (`make eco`) has run its repairs, but its reroute stopped
+on a router fault (DRT-1010), so no repaired layout exists yet.
 
 The next table gives the requirements' targets against the measured figures.
-Runs are named as in runs/runs.rst; trial-2 is the placement of commit
-f24aa5d, pass-1 the clock tree and routing that continued from it, and the
-function figures come from commit 23932e5.
+Runs are named as in runs/runs.rst. Pass 2 is the layout of commit e4c2947's
+flow scripts with the small differences listed in runs/second_pass.rst, and
+the function figures come from commit 23932e5.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | WNS +0.374 ns after placement (ideal clocks), +0.076 ns after the clock tree, -0.015 ns at global route | trial-2, pass-1 | open: not routed |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.050 ns at fast after the clock tree (613 hold buffers), -0.207 ns at global route | pass-1 | open |
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | SETUP_RESULT | pass-2, `signoff` | open |
+| Hold | met at slow, typical and fast, 50 ps uncertainty | HOLD_RESULT | pass-2, `signoff` | open |
 | Throughput | 264 cycles per exposure row, sustained | 264 | bench run `workload` | met |
 | Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | all bench runs | met |
-| Outline | 5:1 strip | 3,893.40 x 778.68 um | trial-2 | met |
-| Starting utilization, spares included | 52% | 52.0% | trial-2 | met |
-| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 1.97%, farthest cell 56.7 um, 333 groups, 30 flops | trial-2, `make check-floorplan` | met at placement |
-| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | grid on Metal1, Metal5 and TopMetal1; detailed routing stopped at 9,027 violations, no wire above Metal5 | trial-2, pass-1 | open |
-| Static IR drop | 2% per rail | 0.53% VDD, 1.07% VSS, an estimate at placement (127 mW, default activity, typical corner) | trial-2 | estimate; sign-off `ir` not run |
+| Outline | 5:1 strip | 3,893.40 x 778.68 um | pass-2 | met |
+| Starting utilization, spares included | 52% | 52.0% | pass-2, `make check-floorplan` | met |
+| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 1.98%, farthest cell 56.8 um, 319 groups, 39 flops | pass-2, `make check-floorplan` | met at placement |
+| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1 | pass-2 | ROUTING_STATE |
+| Static IR drop | 2% per rail | IR_RESULT | pass-2, `signoff` | IR_STATE |
 | Cell count | about 30,000, gain width 10 to 14 bits | 50,671 synthesized at 10 bits | trial-2 | missed (signoff/pending `cell_estimate`) |
-| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | trial-2, `make scan-flush` | met at placement |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | pass-2, `make scan-flush` | met at placement |
 | Function | bench, coverage, mutants | 10 runs pass; 99.0% lines, 98.1% branches; mutants 28 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | not run beyond the function group and `--early` | | open |
-| Metal-only respin A1 | changes in metal and via layers only | not started | | open |
+| Sign-off | SIGNOFF PASS for A0 and A1 | SIGNOFF_RESULT | pass-2 | open |
+| Metal-only respin A1 | changes in metal and via layers only | dry run on pass 1 maps the A1 logic onto 35 spares and proves its function; the routed dry run stopped on the same router fault | runs/respin_dry_run.rst | open |
 
 Open items beyond the table:
 
-- The lanes are placed freely between the SRAM stacks rather than as ordered
-  columns. Column fences were tried and cost 0.9 ns of slack and twice the
-  congestion estimate (runs/fences.rst).
-- The first clock tree and routing pass (runs/first_pass.rst) met setup and
-  hold after the tree, with the SRAM clocks 0.38 to 0.49 ns early at slow, but
-  the port registers lie up to 0.317 ns from the mean arrival (300 ps
-  allowed), and detailed routing did not converge (9,027 violations after
-  three passes) because the mouth of the south coefficient channel forced
-  Metal2 to carry the reserve. Widening the channels, a leaner clock tree,
-  GDS, the hand-off views and the full `signoff run` are the next work.
-- The design is one flat level, so no flat-timing script is needed.
+OPEN_ITEMS
+
+## RTL freeze
+
+The RTL is frozen as of commit 03c934d (gain width 10). The pass-2 layout was
+made from commit 513a439's RTL, which differs only in the reset of the
+estimator's mean register that the gate-level runs of pass 2 called for. With
+this netlist and its spares, 52% starting utilization at 5:1 gives a die of
+3,893.40 x 778.68 um, that is 3,031,713 um2, which is the outline for the
+locked limits' goal on die_area_um2. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test. Pass 2 gives one
+more candidate, the coefficient store's 256-to-32 read multiplexer
+(`access_lane` to `access_read_data`), which misses setup once routed and is
+repaired by the ECO short of 0.08 ns.
 
 ## Use
 
