@@ -33,15 +33,15 @@ the function figures come from commit 23932e5.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | SETUP_RESULT | pass-2, `signoff` | open |
-| Hold | met at slow, typical and fast, 50 ps uncertainty | HOLD_RESULT | pass-2, `signoff` | open |
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | WNS -2.329 ns at slow on 7 endpoints of the coefficient read multiplexer, after routing without the ECO; -0.076 ns after the ECO's repairs, whose reroute has not finished | pass-2, `signoff` | open |
+| Hold | met at slow, typical and fast, 50 ps uncertainty | WNS -0.027 ns at fast on 7 delay SRAM address pins without the ECO; +0.081 ns after its repairs | pass-2, `signoff` | open |
 | Throughput | 264 cycles per exposure row, sustained | 264 | bench run `workload` | met |
 | Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | all bench runs | met |
 | Outline | 5:1 strip | 3,893.40 x 778.68 um | pass-2 | met |
 | Starting utilization, spares included | 52% | 52.0% | pass-2, `make check-floorplan` | met |
 | Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 1.98%, farthest cell 56.8 um, 319 groups, 39 flops | pass-2, `make check-floorplan` | met at placement |
-| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1 | pass-2 | ROUTING_STATE |
-| Static IR drop | 2% per rail | IR_RESULT | pass-2, `signoff` | IR_STATE |
+| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1 | pass-2 | met (sign-off `routing` and `antenna` pass) |
+| Static IR drop | 2% per rail | 0.09% VDD, 0.11% VSS at the workload's power, fed at every TopMetal1 supply pin | pass-2, `signoff` | met |
 | Cell count | about 30,000, gain width 10 to 14 bits | 50,671 synthesized at 10 bits | trial-2 | missed (signoff/pending `cell_estimate`) |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | pass-2, `make scan-flush` | met at placement |
 | Function | bench, coverage, mutants | 10 runs pass; 99.0% lines, 98.1% branches; mutants 28 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` | met |
@@ -50,7 +50,26 @@ the function figures come from commit 23932e5.
 
 Open items beyond the table:
 
-OPEN_ITEMS
+- The ECO stage (`make eco`, flow/eco.tcl) repairs the routed block's slew,
+  capacitance, setup and hold on its extracted parasitics, but the detailed
+  router then stops on reading unchanged wires at SRAM and block pins
+  (DRT-1010). Until it reroutes, `make final` takes the routed database as it
+  is, and the misses above stand.
+- Clock tree: the tree builder puts the 196 clock gates on a tree of their
+  own and balances the register tree against it with a chain of 12 delay
+  buffers at its root (1.3 ns of the 3.3 ns insertion). A chain end far west
+  in a coefficient channel lies 0.72 ns from the port registers' mean, and
+  10 capture clock pins in the channels see 617 ps of slew at typical.
+- The gate-level runs found an estimator register without reset; it is fixed
+  in the RTL (commit 03c934d), and the layout of that netlist is still to
+  come.
+- The A1 dry run (runs/respin_dry_run.rst) mapped and proved the A1 logic on
+  the pass-1 database; on the routed database it stopped on the same router
+  fault as the ECO.
+- The lanes are placed freely between the SRAM stacks rather than as ordered
+  columns. Column fences were tried and cost 0.9 ns of slack and twice the
+  congestion estimate (runs/fences.rst).
+- The design is one flat level, so no flat-timing script is needed.
 
 ## RTL freeze
 
@@ -71,8 +90,10 @@ repaired by the ECO short of 0.08 ns.
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`): model tests, golden vectors, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each keeps its database in `build/flow/` and runs again only when the content of its inputs changes |
-| `make cts`, `make route`, `make final`, `make clock-report` | clock tree and repair, routing, fill and GDS, and the skew and insertion report; `final` has not yet run to its end |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode; tested on a database before routing only |
+| `make cts`, `make route`, `make final`, `make clock-report` | clock tree and repair, routing, fill and GDS, and the skew and insertion report |
+| `make eco` | slew, capacitance, setup and hold repair on the routed block; its reroute stops on DRT-1010 for now |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, the SDC of each mode and the pin table |
+| `make signoff` | rebuilds the layout and the views, runs the project's own checks and the whole `signoff run` with `--record`; it takes hours and has not yet been run from a clean checkout |
 | `make check-floorplan` | holds the placed database to the floorplan, spare and scan targets |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
@@ -89,7 +110,7 @@ SG13G2 kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog, KLayout, and Python
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review table |
+| `doc/` | specification, interface specification, design review table, verification and integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model, its tests and the golden-vector generator |
