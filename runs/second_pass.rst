@@ -168,7 +168,46 @@ the sign-off run below is of the routed block without the ECO. Routing the
 ECO's nets needs the untouched nets' guides kept, or the faulty wires written
 again from their own guides, which is the next work.
 
-6 Differences from the committed scripts
+6 Sign-off
+==========
+
+``signoff run signoff/cdfe.toml --record`` ran on the final database and GDS
+of pass 2, the routed block without the ECO, on 6 cores. The checks that
+failed are listed in the next table. Every other check passed, among them
+equiv, rtl, placement, macros, grid, routing, antenna, parasitics, corners,
+power, ir (0.09% on VDD and 0.11% on VSS, fed at every TopMetal1 supply pin)
+and lvs. The crossings check failed on 219 crossings with no scheme listed,
+and passed once the schemes of specification 9.3 were entered in
+signoff/cdfe.toml (``--only crossings``).
+
+.. table:: Sign-off misses of pass 2
+
+   ==========  ===========================================================================
+   Check       Miss
+   ==========  ===========================================================================
+   slack       setup -2.329 ns at slow, 7 endpoints, ``access_lane`` to
+               ``access_read_data``; hold -0.027 ns at fast, 7 delay SRAM address pins
+   electrical  70 pins over the slew limit at slow (worst 5.12 ns against 2.51 ns),
+               30 over the capacitance limit (worst 444 fF against 300 fF)
+   clocks      port skew 0.721 ns against 0.5 ns on ``u_coef_store/capture[0]``, the end
+               of chain 7; clock slew 617 ps at typical against 150 ps on 10 capture
+               clock pins in the channels
+   gatesim     bench run ``config`` reads ROW_NOISE as non-zero after reset on both
+               netlists, from seeded and all-ones states
+   drc         the density rules on the whole block: Metal1 to Metal5 at 20 to 31%
+               against 35%, Activ 34.05% against 35%, TopMetal2 empty
+   ==========  ===========================================================================
+
+The slack and electrical misses are the coefficient read multiplexer of
+section 5 and the hold on delay SRAM inputs, which the ECO repairs. The port
+skew comes from the scan chain order: chain 7 ends on a capture register at
+the far west end of a coefficient channel, whose clock arrives 0.72 ns after
+the mean. The tree builder puts the 196 clock gates on a tree of their own
+and balances the register tree against it with 12 delay buffers in series at
+its root, 1.3 ns of the 3.3 ns insertion. The gate-level failure is an RTL
+fault, fixed in commit 03c934d.
+
+7 Differences from the committed scripts
 ========================================
 
 The layout was made while the scripts were being corrected, and differs from
@@ -177,8 +216,10 @@ what ``make`` now rebuilds in these points only:
 - flow/place.tcl ran a global_connect after the port buffers, and
   flow/port_buffers.tcl joined no supply pins, so the buffers' supplies were
   joined at global route (670 pins). The committed port_buffers.tcl joins them
-  when it makes the buffer. The placements differ slightly, as the scan chain
-  lengths of a clean rebuild show (734 733 737 ... against 734 734 734 ...).
+  when it makes the buffer. A rebuild from the committed scripts gave the
+  same scan chain lengths and the same slack after placement and after the
+  tree (+0.753 and +0.286 ns), but +0.006 ns at global route against
+  -0.387 ns, so the routed layouts are not the same.
 - flow/global_route.tcl ran a second, idle global_connect.
 - The port buffers and their nets were renamed without brackets by a one-off
   script on the routed database, as described in section 5.

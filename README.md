@@ -45,7 +45,7 @@ the function figures come from commit 23932e5.
 | Cell count | about 30,000, gain width 10 to 14 bits | 50,671 synthesized at 10 bits | trial-2 | missed (signoff/pending `cell_estimate`) |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | pass-2, `make scan-flush` | met at placement |
 | Function | bench, coverage, mutants | 10 runs pass; 99.0% lines, 98.1% branches; mutants 28 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | SIGNOFF_RESULT | pass-2 | open |
+| Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: open on electrical, slack, clocks, gatesim and drc (density), every other check passes (signoff/pending) | pass-2, `signoff run --record` | open |
 | Metal-only respin A1 | changes in metal and via layers only | dry run on pass 1 maps the A1 logic onto 35 spares and proves its function; the routed dry run stopped on the same router fault | runs/respin_dry_run.rst | open |
 
 Open items beyond the table:
@@ -60,6 +60,9 @@ Open items beyond the table:
   buffers at its root (1.3 ns of the 3.3 ns insertion). A chain end far west
   in a coefficient channel lies 0.72 ns from the port registers' mean, and
   10 capture clock pins in the channels see 617 ps of slew at typical.
+- DRC: the kit's density rules fail. The flow's metal fill leaves Metal1 to
+  Metal5 at 20 to 31% (35% wanted) and Activ at 34.05%, and TopMetal2, which
+  belongs to the die, is empty. A fill of the block's own in tiles is next.
 - The gate-level runs found an estimator register without reset; it is fixed
   in the RTL (commit 03c934d), and the layout of that netlist is still to
   come.
