@@ -555,11 +555,12 @@ each SRAM channel, and a site of its own for any cell still beyond 58.5 um. Ever
 inverter, a NAND2, a NOR2 and a MUX2 in one row. Six full sites, each with a
 scan flop and a second MUX2, stand beside the estimator's mean register and
 two beside the status register. The area left in the budget goes to scan
-flops spread evenly over the other sites. With the trial netlist this gives
-333 sites and 30 flops, 1.97% of the placed standard-cell area, and the
-farthest placed cell is 56.7 um from a site. A site every 9,400 um2 of logic
-leaves room for a flop in only about one site in ten, against one in two in
-the first plan.
+flops spread evenly over the other sites. With the trial netlist and the
+floorplan of pass 2 this gives 319 sites and 39 flops, 1.98% of the placed
+standard-cell area, and the farthest placed cell is 56.8 um from a site
+(runs/second_pass.rst). The 60 um rule asks for so many sites that the budget
+leaves a flop in only about one site in eight, against one in two in the first
+plan.
 
 Revision A1 adds a clamp to +-256 codes between the estimator's mean register
 and the lane-group broadcast registers, and the sticky write-one-to-clear bit
