@@ -57,7 +57,7 @@ named by their ``+test=`` argument.
      - The A1 clamp had no single site and too little slack.
      - serious
      - One clamp between the mean and broadcast registers, six full spare sites beside the mean register.
-     - not yet run, needs the respin dry run
+     - respin dry run on pass 1 (runs/respin_dry_run.rst): 27 of the clamp's 28 cells at the mean sites, +2.906 ns setup; the routed dry run is still to come
    * - R8
      - The A1 flop would load a full clock leaf to 9 sinks.
      - serious
@@ -77,7 +77,7 @@ named by their ``+test=`` argument.
      - The reserved A1 status bit's read path would be optimised away.
      - minor
      - Its read select and clear strobe are kept as nets.
-     - not yet run, needs the respin dry run
+     - respin dry run on pass 1: every net reached, and the read path proved exhaustively
    * - R12
      - A coefficient write between a row's long and short reads corrects the two exposures differently.
      - minor
