@@ -89,8 +89,12 @@ table gives three draws, measured on commit 23932e5.
    seed 3   28 of 30      19 of 20
    =======  ============  ============
 
-Every survivor of these draws was examined, and each one that no test kills
-changes nothing at the ports, for the reasons in the next table.
+On commit 03c934d, whose RTL adds one reset, the default draw catches 29 of
+30 and 16 of 20. Its survivor in the delay store's bank select
+(``read_bank == b[0]`` stuck at 1 in ``bank_read``) was not drawn before and
+has not been examined yet. Every survivor of the three draws above was
+examined, and each one that no test kills changes nothing at the ports, for
+the reasons in the next table.
 
 .. list-table:: Equivalent survivors
    :header-rows: 1

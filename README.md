@@ -29,7 +29,7 @@ on a router fault (DRT-1010), so no repaired layout exists yet.
 The next table gives the requirements' targets against the measured figures.
 Runs are named as in runs/runs.rst. Pass 2 is the layout of commit e4c2947's
 flow scripts with the small differences listed in runs/second_pass.rst, and
-the function figures come from commit 23932e5.
+the RTL function figures come from commit 03c934d.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
@@ -43,8 +43,8 @@ the function figures come from commit 23932e5.
 | Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1 | pass-2 | met (sign-off `routing` and `antenna` pass) |
 | Static IR drop | 2% per rail | 0.09% VDD, 0.11% VSS at the workload's power, fed at every TopMetal1 supply pin | pass-2, `signoff` | met |
 | Cell count | about 30,000, gain width 10 to 14 bits | 50,663 synthesized at 10 bits (50,671 in trial-2) | pass-2 | missed (signoff/pending `cell_estimate`) |
-| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes | pass-2, `make scan-flush` | met at placement |
-| Function | bench, coverage, mutants | 10 runs pass; 99.0% lines, 98.1% branches; mutants 28 of 30 and 16 of 20 | `signoff --only lock,design,bench,coverage,mutants` | met |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,130 flops, every chain flushes on the final database | pass-2, scripts/scan_flush.sh | met |
+| Function | bench, coverage, mutants | 10 runs pass on the RTL; 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20; on the pass-2 netlists every run but `config` passes (gatesim) | `make function` at commit 03c934d; pass-2 | met on the RTL |
 | Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF FAIL, open on electrical, slack, clocks, gatesim and drc (density); every other check passed, and failed only on pending rows of the list that the run read, which now lists just the misses (signoff/pending, runs/signoff.csv) | pass-2, `signoff run --record` | open |
 | Metal-only respin A1 | changes in metal and via layers only | dry run on pass 1 maps the A1 logic onto 35 spares and proves its function; the routed dry run stopped on the same router fault | runs/respin_dry_run.rst | open |
 
