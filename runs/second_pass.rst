@@ -225,9 +225,9 @@ what ``make`` now rebuilds in these points only:
   same scan chain lengths and the same slack after placement and after the
   tree (+0.753 and +0.286 ns), but +0.006 ns at global route against
   -0.387 ns, so the routed layouts are not the same. That rebuild, run with
-  ``make final`` in a clean clone of commit 049258c, routed without overflow, ended detailed
-  routing with no violation (3.14 m of wire) and wrote its GDS. It has not
-  been signed off.
+  ``make final`` in a clean clone of commit 049258c, routed without
+  overflow, ended detailed routing with no violation (3.14 m of wire) and
+  wrote its GDS. It has not been signed off.
 - flow/global_route.tcl ran a second, idle global_connect.
 - The port buffers and their nets were renamed without brackets by a one-off
   script on the routed database, as described in section 5.
