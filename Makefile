@@ -45,7 +45,7 @@ early: $(FLOW_BUILD)/placed.odb
 # Rebuilds the layout and the hand-off views from the committed files, runs
 # the project's own checks on them, and then the whole sign-off, whose figures
 # go to runs/signoff.csv. It takes hours, so it stays out of CI.
-signoff: final views check-floorplan reset-check
+signoff: final views check-floorplan check-final reset-check
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb
 	scripts/scan_flush.sh $(FLOW_BUILD)/final.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --record

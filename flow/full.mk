@@ -6,7 +6,7 @@ FLOW_CTS_INPUTS   = $(FLOW_MK_DIR)/cts.mk $(addprefix $(FLOW_MK_DIR)/,clock_gate
 FLOW_ROUTE_INPUTS = $(FLOW_MK_DIR)/route.mk $(addprefix $(FLOW_MK_DIR)/,route_layers.tcl global_route.tcl detail_route_pre.tcl detail_route.tcl)
 FLOW_ECO_INPUTS   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl wire_repair.tcl)
 FLOW_ANT_INPUTS   = $(addprefix $(FLOW_MK_DIR)/,antenna_closure.tcl antenna_jumpers.tcl wire_repair.tcl)
-FLOW_FINAL_INPUTS = $(FLOW_MK_DIR)/finish.mk $(FLOW_ROOT)/scripts/metal_fill.py
+FLOW_FINAL_INPUTS = $(FLOW_MK_DIR)/finish.mk $(FLOW_MK_DIR)/decaps.tcl $(FLOW_ROOT)/scripts/metal_fill.py
 
 FLOW_LIBS  = $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p'
 FLOW_PRINT = $(ORFS) print-$(1) | sed -n 's/^$(1): //p'
@@ -34,7 +34,7 @@ $(FLOW_BUILD)/final.key: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco antenna final clock-report
+.PHONY: cts route eco antenna final check-final clock-report
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
@@ -86,8 +86,13 @@ $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/antenna.key
 	  || { tail -20 $(FLOW_BUILD)/reports/antenna/antenna.log; exit 1; }
 	mv $@.part $@
 
+# Decaps take the place of the fill cells that no Metal1 signal shape comes
+# near, before the flow's finish reads the database.
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/antenna.odb $(FLOW_BUILD)/final.key $(FLOW_FILL_RULES)
-	cp $(FLOW_BUILD)/antenna.odb $(FLOW_RESULTS)/5_route.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	cd $(FLOW_ROOT) && env DECAP_DB_IN=$< DECAP_DB_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  openroad -exit -no_splash $(FLOW_MK_DIR)/decaps.tcl > $(FLOW_BUILD)/reports/decaps.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/reports/decaps.log; exit 1; }
 	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc
@@ -96,6 +101,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/antenna.odb $(FLOW_BUILD)/final.key $(FLO
 	  > $(FLOW_BUILD)/reports/metal_fill.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/reports/metal_fill.log; exit 1; }
 	mv $(FLOW_BUILD)/final.part.gds $@
+
+# The final database is held to the spare share and reach, with every cell
+# that the clock tree, repair, the ECO and the antenna closure added.
+check-final: $(FLOW_BUILD)/final.gds
+	cd $(FLOW_ROOT) && CHECK_STAGE=final CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_LIBS="$$($(call FLOW_LIBS,SLOW))" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Clock report

@@ -248,9 +248,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# The share counts the spares in the standard-cell area they are a part of.
+# The share counts the spares in the standard-cell area they are a part of,
+# and is held on the final database. The clock tree, repair, hold cells and
+# the ECO still add to the logic after this step, so the budget is taken from
+# the expected final area.
 set share       $::env(CDFE_SPARE_SHARE)
-set budget      [expr {$cell_area * $share / (100.0 - $share)}]
+set growth      $::env(CDFE_SPARE_GROWTH)
+set budget      [expr {$cell_area * $growth * $share / (100.0 - $share)}]
 set site_count  [llength $sites]
 set full_sites  [lsearch -all -regexp -index 2 $sites {^(mean|status)$}]
 set fixed_area  [expr {$site_count * $group_area + [llength $full_sites] * ($flop_area + $mux_area)}]
@@ -496,3 +500,5 @@ foreach site $sites { dict incr kinds [lindex $site 2] }
 puts "Spare sites: [llength $sites] ($kinds), $flop_total with a flop"
 puts [format "Spare area: %.0f um2, %.2f%% of %.0f um2 of standard cells, spares included" \
   $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] [expr {$cell_area + $spare_area}]]
+puts [format "Spare share expected in the final database: %.2f%%, with the logic grown %.3f times" \
+  [expr {100.0 * $spare_area / ($cell_area * $growth + $spare_area)}] $growth]

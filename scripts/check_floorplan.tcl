@@ -3,6 +3,11 @@
 # ==============================================================================
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/placed.odb"}]
+set stage    [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  puts "FLOORPLAN CHECK FAIL: CHECK_STAGE is $stage, not placed or final"
+  exit 1
+}
 set sdc      [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/cdfe_flow.sdc"}]
 if {![info exists ::env(CHECK_LIBS)] || ![llength $::env(CHECK_LIBS)]} {
   puts "FLOORPLAN CHECK FAIL: no Liberty files in CHECK_LIBS, so the constraints cannot be checked"
@@ -68,6 +73,12 @@ set ratio  [expr {$die_x1 / $die_y1}]
 result [expr {abs($ratio - $aspect) < 0.01 * $aspect}] outline \
   [format "die %.2f x %.2f um, %.3f:1 against %s:1" $die_x1 $die_y1 $ratio $aspect]
 
+# Standard cells are every core cell but fill and decaps, so the final
+# database counts its clock buffers, hold cells, ECO buffers and diodes.
+proc standard {master} {
+  return [expr {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"}]
+}
+
 set cell_area  0.0
 set spare_area 0.0
 set macro_area 0.0
@@ -75,7 +86,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area $master]}]
-  } elseif {[$master getType] eq "CORE"} {
+  } elseif {[standard $master]} {
     if {[string match spare_* [$inst getName]]} {
       set spare_area [expr {$spare_area + [area $master]}]
     } else {
@@ -86,9 +97,13 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 set target      [setting CDFE_UTILIZATION]
-result [expr {abs($utilization - $target) <= 2.0}] utilization \
-  [format "%.1f%% against %s%% +-2 (cells %.0f, spares %.0f, macros %.0f um2)" \
-    $utilization $target $cell_area $spare_area $macro_area]
+set figures     [format "%.1f%% against %s%% +-2 (cells %.0f, spares %.0f, macros %.0f um2)" \
+                   $utilization $target $cell_area $spare_area $macro_area]
+if {$stage eq "placed"} {
+  result [expr {abs($utilization - $target) <= 2.0}] utilization $figures
+} else {
+  puts [format "SKIP  %-22s %s, judged at placement only, since the target is the starting utilization" utilization $figures]
+}
 
 # ------------------------------------------------------------------------------
 # Supplies
@@ -347,8 +362,9 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL" || [llength [$net getSWires]]} { lappend wired [$net getName] }
 }
+if {$stage eq "final"} { set wired {} }
 result [expr {![llength $above] && $max_layer eq "Metal5" && [string match *-Metal5 $signal_layers] && ![llength $wired]}] \
-  "routing layers" "pins on [lsort [dict keys $layers]], MAX_ROUTING_LAYER $max_layer, signal $signal_layers, [llength $wired] nets with special or early wires"
+  "routing layers" "pins on [lsort [dict keys $layers]], MAX_ROUTING_LAYER $max_layer, signal $signal_layers, [expr {$stage eq "final" ? "wires not judged on the routed database" : "[llength $wired] nets with special or early wires"}]"
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -400,13 +416,13 @@ set count [dict size $groups]
 result [expr {$count > 0 && ![llength $incomplete] && $flops >= $extras && $extras >= 8}] "spare groups" \
   "$count sites, $flops with a flop, $extras with a second MUX2 (8 wanted)[expr {[llength $incomplete] ? ", faults: [lrange $incomplete 0 9]" : ""}]"
 
-# The flow sizes the spares to the share when it adds them after global
-# placement. The buffers that repair_design adds afterwards dilute the share
-# by a few hundredths, so it is held to within 0.2 points.
+# The spares are sized for the logic that the clock tree, repair and the ECO
+# will add, so the placed database holds more than the share and the final
+# one must still hold it.
 set share   [setting CDFE_SPARE_SHARE]
 set percent [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]
-result [expr {abs($percent - $share) <= 0.2}] "spare area" \
-  [format "%.0f um2, %.2f%% of %.0f um2 of standard cells with the spares, %s%% +-0.2 wanted" \
+result [expr {$percent >= $share}] "spare area" \
+  [format "%.0f um2, %.2f%% of %.0f um2 of standard cells with the spares, %s%% or more wanted" \
     $spare_area $percent [expr {$cell_area + $spare_area}] $share]
 
 proc key {x y} { return "[expr {int(floor($x / 60.0))}],[expr {int(floor($y / 60.0))}]" }
@@ -414,9 +430,11 @@ set buckets [dict create]
 foreach point $centres { dict lappend buckets [key {*}[lrange $point 0 1]] $point }
 set far {}
 set worst 0.0
+set reached 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[$master isBlock] || ![standard $master]} continue
+  incr reached
   lassign [centre $inst] x y
   set bx [expr {int(floor($x / 60.0))}]
   set by [expr {int(floor($y / 60.0))}]
@@ -433,19 +451,19 @@ foreach inst [$block getInsts] {
   if {$nearest < 1e9} { set worst [expr {max($worst, $nearest)}] }
 }
 result [expr {![llength $far]}] "spare reach" \
-  [expr {[llength $far] ? "[llength $far] cells beyond 60 um of a spare group, first: [lindex $far 0]" : [format "every placed cell within 60 um, farthest %.1f um" $worst]}]
+  [expr {[llength $far] ? "[llength $far] cells beyond 60 um of a spare group, first: [lindex $far 0]" : [format "every one of %d placed cells within 60 um, farthest %.1f um" $reached $worst]}]
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Nets reached from a net through buffers, the net itself first
+# Nets reached from a net through buffers and hold cells, the net itself first
 proc buffered {net} {
   set reached [list $net]
   for {set i 0} {$i < [llength $reached]} {incr i} {
     foreach iterm [[lindex $reached $i] getITerms] {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL" && $output ni $reached} { lappend reached $output }
       }

@@ -587,7 +587,10 @@ for outcome in outcomes:
 # ------------------------------------------------------------------------------
 
 # Filler keeps its spacing to every existing shape, so the areas add up. A
-# layer left out of the layers setting is reported and not checked.
+# layer left out of the layers setting is reported and not checked. Each
+# filled layer keeps a point from both limits, so that a small change of the
+# layout cannot land it on one.
+DENSITY_MARGIN = 0.01
 failures = []
 report(f"{'layer':<10} {'before':>8} {'fill':>8} {'after':>8} {'min':>6} {'max':>6} {'boxes':>9}")
 for fill_layer in LAYERS:
@@ -599,10 +602,12 @@ for fill_layer in LAYERS:
            f"{100 * fill_layer['min']:5.1f}% {100 * fill_layer['max']:5.1f}% {fill_boxes.get(name, 0):9d}")
     if name not in fill_names:
         continue
-    if after < fill_layer["min"]:
-        failures.append(f"{name} reaches {100 * after:.2f}% against the {100 * fill_layer['min']:.1f}% minimum")
-    if after > fill_layer["max"]:
-        failures.append(f"{name} reaches {100 * after:.2f}% against the {100 * fill_layer['max']:.1f}% maximum")
+    if after < fill_layer["min"] + DENSITY_MARGIN:
+        failures.append(f"{name} reaches {100 * after:.2f}% against the {100 * fill_layer['min']:.1f}% minimum "
+                        f"and its {100 * DENSITY_MARGIN:.0f} point margin")
+    if after > fill_layer["max"] - DENSITY_MARGIN:
+        failures.append(f"{name} reaches {100 * after:.2f}% against the {100 * fill_layer['max']:.1f}% maximum "
+                        f"and its {100 * DENSITY_MARGIN:.0f} point margin")
 if failures:
     fail("global density out of range, no output written: " + "; ".join(failures))
 

@@ -109,3 +109,13 @@ max    = 22
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The 5:1 die that 52% starting utilization gives with the frozen netlist and
+# its spares, 3,893.40 x 778.68 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3031713
