@@ -575,14 +575,14 @@ The spare flop that holds the bit joins the nearest scan chain.
 13 Budgets
 ==========
 
-The first budgets are given in the next table.
+The budgets are given in the next table.
 
 .. table:: Budgets
 
    ==============================  ============================================================
    Budget                          Figure
    ==============================  ============================================================
-   Cells, whole block              about 30,000 placed
+   Cells, whole block              48,436 synthesized at gain width 10 (section 13.1)
    Latency                         20 cycles, fixed, at most 22
    Setup, slow corner              7.142 ns less 0.2 ns uncertainty and 5% derate
    Hold, slow and fast corners     50 ps uncertainty and 5% derate
@@ -597,3 +597,49 @@ The first budgets are given in the next table.
 An SRAM's clock-to-``A_DOUT`` at the slow corner is up to 5.57 ns of the
 7.142 ns period (5.85 ns with derate), so ``A_DOUT`` goes straight into a
 register in the channel beside the macro.
+
+13.1 Cells by unit
+------------------
+
+The requirements give about 30,000 placed cells, and the first budgets came
+to about 33,000. The synthesized design is larger, and the next table
+corrects the budgets to it. The figures are the standard cells of the
+netlist synthesized with the flow's settings at gain width 10, less the
+buffers that synthesis inserts and the floorplan removes. The SRAM macros are
+not counted. The run record of the trial netlist (runs/trial_netlist.rst,
+section 6) gives the run and the counts at 12 and 14 bits.
+
+.. table:: Cells by unit
+
+   =============================================  ============  ===========
+   Unit                                           First budget  Synthesized
+   =============================================  ============  ===========
+   Lanes 0 to 7                                   25,600        35,966
+   Estimator                                      1,200         7,405
+   Coefficient and delay stores, SRAM wrappers    2,700         2,043
+   APB slave, pixel-side control, synchronisers   1,500         1,936
+   Capture and stage control                      \-            878
+   Clock gates and top level                      \-            208
+   Total                                          31,000        48,436
+   =============================================  ============  ===========
+
+The first budgets also held 1,000 cells of SRAM hold repair and 600 spare
+cells. Both are added after synthesis and are not in this count.
+
+Each lane holds three multipliers (the gain, ratio and blend products) of
+about 2,600 cells together, and 427 flops carry its pipeline. These alone
+take about 3,000 of the 3,200 cells of its first budget, which left almost
+nothing for the subtracts, the clip, the defect comparators and the neighbour
+averages (about 1,400 cells). Lanes 0 and 1 add 28 flops for the previous
+beat's neighbours, and lanes 6 and 7 add about 70 cells for the mirrored
+neighbours at the right edge.
+
+The estimator holds eight clip units (1,529 cells), three eight-input adder
+trees (1,767), two pairs of sum accumulators (about 630), the shifts and
+adders of the frame update (about 1,900) and 687 flops, against a first
+budget of 1,200 cells.
+
+The APB side exceeds its budget in the pixel-side control (1,268 cells), which
+holds the pending, long and short copies of the 71-bit configuration set and
+picks each row's set from them. The capture and stage control and the clock
+gates had no first budget of their own.
