@@ -8,6 +8,8 @@ SIGNOFF_CORES ?= 6
 include flow/flow.mk
 include flow/full.mk
 include flow/views.mk
+include flow/respin.mk
+include eco/a1.mk
 
 .PHONY: test model-test golden golden-check function reset-check scan-flush early signoff
 

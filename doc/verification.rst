@@ -177,3 +177,62 @@ runs of the new netlist are still to be made.
 The four-state reset check (section 5) watches the outputs without reading
 any register, and ROW_NOISE leaves the block only through a PRDATA read, so it
 could not see the fault either.
+
+8 Revision A1
+=============
+
+The A1 change of specification section 12 is kept as three patches in eco/
+(RTL, bench, model), so that the committed files still build A0. ``make a1``
+copies rtl/, tb/, model/, tests/cases/ and design.json to build/a1, applies
+the patches and writes the golden vectors again with the patched model, whose
+scenario adds three bright-edge rows with clamped estimates. ``make a1-test``
+runs the model's tests in the copy, nine more than in A0 for the clamp and the
+bit, and ``make a1-bench`` runs the bench there with ``signoff run
+signoff/cdfe_a1.toml --only design,bench``.
+
+The patched bench models the clamp and RN_SATURATED in every run, so the ten
+runs of section 1 also hold the A1 RTL to them. It adds the two runs in the
+next table.
+
+.. list-table:: A1 bench runs
+   :header-rows: 1
+   :widths: 10 70
+
+   * - Run
+     - What it checks
+   * - clamp
+     - rows whose OB columns put the estimate at 0, +-255, +-256, +-257, +-1,000, +-3,000, 2,047 and -2,048 codes, in long and short rows, OB rows included, with ROWNOISE_EN set and clear; after each row ROW_NOISE reads the unclamped estimate and RN_SATURATED is set exactly when a row beyond 256 codes came since the last clear; every output beat against lanes that subtract the clamped estimate; a clip window of 200 that keeps the bit clear
+   * - flag
+     - set by a clamped row, kept by reads, by writes of 0 and 0x3 and by rows within the limit, cleared by a write of 0x4 or of all ones; a clamped row against a write of one, a PIX_STATUS read and a ROW_NOISE read at 24 offsets one cycle apart; a pixel reset alone with clamped rows in flight, which clears the bit, and an access in the first cycle after it; an APB reset alone in mid-traffic, which keeps it, and an access on the third apb_pclk edge after it
+
+The offsets of the flag run are counted from an apb_pclk edge at a fixed
+phase of pix_clk, so that every trial meets the synchronisers alike. The bit
+must show one offset after ROW_NOISE changes, since the broadcast register
+loads one edge after the mean (specification section 6). A clear is tied to
+the service of its access but not to a cycle against a read, so the first
+offset at which a write leaves the bit set must be the first at which a read
+misses it, or the next one. On the A1 RTL a read first misses the bit at 23,
+ROW_NOISE first keeps its old value at 24 and a write first leaves the bit
+set at 24.
+
+The twelve runs pass on the A1 copy and take about 20 s together in Verilator.
+With the A0 RTL under the A1 bench, clamp, flag and golden fail, and so do
+edges and black, whose rows reach estimates beyond 256 codes. Copies of the A1 RTL
+with one fault each were also run, with the outcomes in the next table.
+
+.. table:: Faults in the A1 RTL
+
+   ============================================  ================================================
+   Fault                                         Outcome
+   ============================================  ================================================
+   clear wins against a clamp in its cycle       flag fails, a write first keeps the bit at 25
+   bit set on the mean load                      flag fails, the bit shows with ROW_NOISE
+   bit without its reset                         flag fails after the pixel reset
+   ROW_NOISE reads the clamped estimate          clamp and flag fail on ROW_NOISE
+   ============================================  ================================================
+
+``signoff run --only coverage,mutants`` on the copy reaches 99.0% of the
+lines and 98.1% of the branches, and catches 29 of 30 mutants and 16 of 20 in
+control logic. The five survivors are of the kinds in section 3. The
+gate-level runs of A1 and every layout check of signoff/cdfe_a1.toml have not
+been run, since the A1 layout does not exist yet.

@@ -43,6 +43,11 @@ foreach corner {slow fast} {
 if {[catch { read_db $a0_database } message]} { fail "$a0_database is no OpenROAD database ($message)" }
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "$a0_database holds no design" }
+
+# The density fill of A0 is drawn again around the new wires by the finish.
+set fills [$block getFills]
+foreach fill $fills { odb::dbFill_destroy $fill }
+puts "Density fill shapes removed: [llength $fills]"
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $flow_home/platforms/ihp-sg13g2/setRC.tcl

@@ -587,7 +587,8 @@ package cdfe_tb_pkg;
       end
 
       if (frame_start) begin
-        parity[e]        = !parity[e];
+        if (live[e])
+          parity[e]      = !parity[e];
         row_index[e]     = 0;
         measuring[e]     = 1;
         measured[e]      = 0;

@@ -1,0 +1,132 @@
+# ==============================================================================
+# cdfe_a1.toml      Sign-off configuration of the CDFE block, revision A1
+# ==============================================================================
+
+include  = "signoff/cdfe.limits.toml"
+design   = "$a1/signoff.json"
+patience = 4
+
+# The patched copy that make a1 writes
+[vars]
+a1 = "build/a1"
+
+# The netlist comes from make a1-synth, the layout from make a1-final.
+[files]
+synth = "$a1/synth/results/ihp-sg13g2/cdfe/base/1_2_yosys.v"
+odb   = "$a1/final.odb"
+gds   = "$a1/final.gds"
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+# Metal1 to Metal5 and their vias carry the change. TopMetal1 is not held,
+# since the flow's density fill is drawn on it again after the reroute.
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["TopVia1", "TopVia2", "TopMetal2"]
+reason = "revision A1 rewires spare cells in metal and vias only"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cdfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cdfe_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave takes a transfer in its setup phase, or in an access phase whose setup fell in reset, so PENABLE adds nothing; registers are words and the byte offset is ignored"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.access_request", "u_apb.commit_request", "u_apb.flush_request", "u_pix_ctrl.access_acknowledge", "u_pix_ctrl.commit_acknowledge", "u_pix_ctrl.flush_acknowledge", "u_pix_ctrl.serving", "u_pix_ctrl.stale"]
+reason = "requests, acknowledges and the pixel side's serving and reset state of the access, commit and flush handshakes, each through a two-stage synchroniser (specification 9.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n"]
+to     = ["u_pix_reset_sync.sync_stage1", "u_pix_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "pixel reset, asserted asynchronously and released through its own two-stage synchroniser (specification 9.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset_sync.sync_stage1", "u_apb_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through its own two-stage synchroniser (specification 9.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_pix_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "the synchronised pixel reset clears the pixel side's state flags, whose fall into the APB domain passes their own synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.commit_config"]
+to     = ["u_pix_ctrl.pending_config"]
+reason = "commit registers, loaded only while the commit request is low and stable while it is high; the pixel side loads them once its synchronised request is seen (specification 9.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.access_write_data", "u_apb.access_write", "u_apb.access_address"]
+reason = "access command, address and write data, held while the access request is high; the pixel side takes them once its synchronised request is seen (specification 9.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pix_ctrl.access_read_data"]
+to     = ["u_apb.prdata"]
+reason = "read data, loaded before the access acknowledge rises and stable until it falls; PRDATA loads once the synchronised acknowledge is seen (specification 9.3)"
