@@ -9,113 +9,502 @@ CDFE integration notes
 1 Block
 =======
 
-The CDFE is one hard block with its supply pins on TopMetal1. It uses Metal1
-to Metal5 for signals and Metal5 and TopMetal1 for its grid, and leaves
-TopMetal2 to the die. The outline is a 5:1 strip, placed between the column
-ADC array on its north edge and the output formatter on its south edge. The
-figures in this document come from the routed block of run pass-2
-(runs/second_pass.rst), and ``make views`` writes every pin's position to
-``build/views/cdfe_pins.csv``.
+The CDFE is one hard block, placed as a 5:1 strip between the column ADC
+array on its north edge and the output formatter on its south edge, with the
+APB and test pins at its west end. It uses Metal1 to Metal5 for signals,
+Metal1, Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the die.
+Its supply pins are the TopMetal1 straps.
 
-.. table:: Outline
+The figures in this document come from pass 4, the ``make signoff`` of a
+clean checkout at commit 0a3ee47 (run record of pass 4), and are read from
+its pin table, LEF and Liberty views, scan flush and sign-off report. The
+pins are placed by flow/floorplan.tcl and the grid is drawn by flow/pdn.tcl.
+Neither script has changed since pass 4, so the positions below hold for the
+current layout. The spares and decaps have been placed anew since then, so
+the power, the IR drop and the scan chain lengths of the closing run will
+differ a little from those given here. The README names the closing run,
+whose views are the ones handed over.
 
-   ======================  ======================================
+The main figures of the block are given in the next table.
+
+.. table:: Block
+
+   ======================  ===========================================================
    Item                    Value
-   ======================  ======================================
-   Die                     3,893.40 x 778.68 um
-   Supply pins             VDD and VSS, TopMetal1 straps, vertical
-   Supply strap pitch      each net every 37.8 um, interleaved
-   Static drop share       2% per rail, all of it inside the block
-   ======================  ======================================
+   ======================  ===========================================================
+   Outline                 3,893.40 x 778.68 um
+   Signal pins             439, of which 199 north, 133 south and 107 west
+   Supply pins             VDD and VSS, vertical TopMetal1 straps
+   Signal layers           Metal1 to Metal5
+   Grid layers             Metal1, Metal5, TopMetal1
+   TopMetal2               empty, belongs to the die
+   Power                   102.7 mW at the typical corner on the bench's workload
+   Static IR drop          0.096% (1.15 mV) on VDD, 0.078% (0.94 mV) on VSS, with
+                           ideal supplies at the TopMetal1 pins
+   ======================  ===========================================================
 
-2 ADC side
-==========
+The power and the IR drop are those of the pass-4 sign-off (checks ``power``
+and ``ir``).
 
-The ADC array drives the north-edge pins, on Metal4, with the positions in
-the next table. Lane ``i`` carries column ``8a + i`` of beat ``a``, so its
-sample bits lie above the logic that first takes them.
+2 Pins
+======
 
-.. table:: North-edge pins
+Signal pins are 0.2 um wide and reach 1 um into the block from its edge. The
+north and south pins are on Metal4, on the 0.48 um track grid, the north
+pins at y = 777.68 to 778.68 um and the south pins at y = 0 to 1 um. The west
+pins are on Metal5 at x = 0 to 1 um. The positions below are pin centres, as
+in the pin table ``build/views/cdfe_pins.csv`` that ``make views`` writes
+(columns pin, direction, edge, layer, x_um and y_um). That table holds all
+439 pins and is the reference for the neighbour blocks.
 
-   ====================================  ==============================
-   Pins                                  x range (um)
-   ====================================  ==============================
-   adc_reset_sample[11:0], lane 0        1,393.9 to 1,534.1
-   adc_signal_sample[11:0], lane 0       1,400.2 to 1,540.3
-   each further lane                     about 153 um further east
-   lanes 4 to 7                          from 2,082.2, east of the
-                                         markers
-   adc_valid, adc_frame_start,           2,007.8 to 2,073.6
-   adc_row_start, adc_short, adc_ob_row
-   pix_clk, pix_rst_n                    2,040.5 and 2,051.5
-   ====================================  ==============================
+2.1 ADC side, north edge
+------------------------
 
-The ADC owner keeps the following, measured at the block's pins against the
-mean arrival of ``pix_clk`` at the block's registers.
+The sample pins are grouped by lane, in lane order from west to east, with
+lanes 0 to 3 west of the centre pins and lanes 4 to 7 east of them. Lane ``i``
+takes column ``8a + i`` of beat ``a`` (interface specification, section 1).
+Within a lane
+the pins run from west to east in bit order, lowest bit first, with the reset
+and signal bits of the same index side by side:
+``adc_reset_sample[12i]``, ``adc_signal_sample[12i]``,
+``adc_reset_sample[12i+1]`` and so on up to ``adc_signal_sample[12i+11]``.
+The 24 pins of a lane are 6.24 or 6.72 um apart. The lanes are given in the
+next table, from west to east.
 
-.. table:: ADC port timing
+.. table:: ADC pins by lane
 
-   ==========================  =========================================
-   Item                        Value
-   ==========================  =========================================
-   Clock                       ``pix_clk``, 140 MHz (7.142 ns)
-   Input delay                 at most 2.9 ns, at least 0 ns
-   Driver assumed              sg13g2_buf_4
-   Protocol                    interface specification, section 2
-   First beat after a reset    sampled on the third ``pix_clk`` edge after
-                               ``pix_rst_n`` rises
-   ==========================  =========================================
+   ====  ==================  ===================  ======================
+   Lane  adc_reset_sample    adc_signal_sample    x, first to last (um)
+   ====  ==================  ===================  ======================
+   0     11:0                11:0                 1,393.92 to 1,540.32
+   1     23:12               23:12                1,546.56 to 1,693.44
+   2     35:24               35:24                1,699.68 to 1,846.08
+   3     47:36               47:36                1,852.80 to 1,999.20
+   4     59:48               59:48                2,082.24 to 2,228.64
+   5     71:60               71:60                2,234.88 to 2,381.76
+   6     83:72               83:72                2,388.00 to 2,534.40
+   7     95:84               95:84                2,541.12 to 2,687.52
+   ====  ==================  ===================  ======================
 
-3 Formatter side
+The markers, the pixel clock and the pixel reset lie between lanes 3 and 4,
+in the order of the next table.
+
+.. table:: North-edge centre pins
+
+   ===================  =========
+   Pin                  x (um)
+   ===================  =========
+   adc_valid            2,007.84
+   adc_frame_start      2,018.88
+   adc_row_start        2,029.92
+   pix_clk              2,040.48
+   pix_rst_n            2,051.52
+   adc_short            2,062.56
+   adc_ob_row           2,073.60
+   ===================  =========
+
+2.2 Formatter side, south edge
+------------------------------
+
+The pixel pins are grouped by lane in the same way, each lane's pins close
+below its sample pins. Within lane ``i`` they run from ``fmt_pixel[16i]`` at
+the west to ``fmt_pixel[16i+15]`` at the east, 9.12 or 9.60 um apart. The
+lanes are given in the next table.
+
+.. table:: Formatter pins by lane
+
+   ====  ==========  ======================
+   Lane  fmt_pixel   x, first to last (um)
+   ====  ==========  ======================
+   0     15:0        1,395.36 to 1,538.88
+   1     31:16       1,548.48 to 1,691.52
+   2     47:32       1,701.12 to 1,844.64
+   3     63:48       1,854.24 to 1,997.76
+   4     79:64       2,083.68 to 2,227.20
+   5     95:80       2,236.80 to 2,379.84
+   6     111:96      2,389.44 to 2,532.96
+   7     127:112     2,542.56 to 2,686.08
+   ====  ==========  ======================
+
+The valid bit and the four markers lie between lanes 3 and 4, in the order of
+the next table.
+
+.. table:: South-edge centre pins
+
+   ===================  =========
+   Pin                  x (um)
+   ===================  =========
+   fmt_valid            2,010.24
+   fmt_frame_start      2,025.12
+   fmt_line_start       2,040.48
+   fmt_line_end         2,055.84
+   fmt_frame_end        2,071.20
+   ===================  =========
+
+2.3 APB and test pins, west edge
+--------------------------------
+
+The APB inputs lie at the height of the northern SRAM channel, and the APB
+outputs and test pins at the southern one (specification, section 10). They
+run from north to south in the order of the next table, and within a bus bit
+0 is the northmost. The pins use free Metal5 tracks and leave a gap at each
+Metal5 strap of the grid, 1 um clear of it.
+
+.. table:: West-edge pins, north to south
+
+   ============================  ======================
+   Pins                          y (um)
+   ============================  ======================
+   apb_pclk                      644.70
+   apb_presetn                   643.02
+   apb_psel                      640.50
+   apb_penable                   637.98
+   apb_pwrite                    636.30
+   apb_paddr[0] to [15]          633.78 to 594.30
+   apb_pwdata[0] to [31]         591.78 to 517.02
+   apb_prdata[0] to [31]         261.24 to 188.16
+   apb_pready                    185.64
+   apb_pslverr                   183.96
+   test_mode                     181.44
+   scan_en                       179.76
+   scan_in[0] to [8]             177.24 to 152.04
+   scan_out[0] to [8]            150.36 to 133.56
+   ============================  ======================
+
+2.4 Supply pins
+---------------
+
+VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, over the full core
+height. Each net has a strap every 37.8 um, and the two nets alternate
+18.9 um apart. The straps are given in the next table, from the LEF of
+pass 4.
+
+.. table:: Supply pins
+
+   ====  ======  ===========================  ===========================
+   Net   Straps  x of strap centres (um)      y (um)
+   ====  ======  ===========================  ===========================
+   VDD   102     42.58 to 3,860.38            7.34 to 771.34
+   VSS   103     23.68 to 3,879.28            7.34 to 771.34, and 6.93 to
+                                              771.75 for the straps at
+                                              817.48 to 3,274.48
+   ====  ======  ===========================  ===========================
+
+The static IR drop of section 1 was computed with an ideal supply on each of
+these 205 pin shapes.
+
+3 Latency and markers
+=====================
+
+A beat on the ADC port in cycle ``t`` is on the formatter port in cycle
+``t + 20`` (interface specification, section 3). The latency is fixed at 20
+``pix_clk`` cycles for every beat, including the last beats before blanking,
+within the specification's limit of 22. The beat is captured on edge ``t + 1``
+and leaves the output register at the south pins on edge ``t + 20``
+(specification, section 6). In the pass-4 sign-off the bench measured 20
+cycles on all beats of all runs, with no spread.
+
+A row on the ADC port is 264 beats on consecutive cycles, and beat 0 carries
+``adc_row_start``. Beats 0 to 7 are the 64 optical-black columns, and active
+beat ``a`` (0 to 255) is ADC beat ``a + 8`` (specification, section 2). Only a
+processed short row that is not an OB row gives an output row, and only its
+active beats are sent. The output markers then come with the beats given in
+the next table, counted from the cycle ``t0`` in which the short row's
+``adc_row_start`` is on the ADC port.
+
+.. table:: Output markers
+
+   ===================  ==========================================  ================================
+   Output               Comes with                                  Cycle
+   ===================  ==========================================  ================================
+   fmt_valid            each of the 256 active beats of the row     ``t0 + 28`` to ``t0 + 283``
+   fmt_line_start       active beat 0 (ADC beat 8)                  ``t0 + 28``
+   fmt_line_end         active beat 255 (ADC beat 263)              ``t0 + 283``
+   fmt_frame_start      active beat 0 of output row 0               ``t0 + 28`` of that row
+   fmt_frame_end        active beat 255 of output row               ``t0 + 283`` of that row
+                        FRAME.ACTIVE_ROWS - 1
+   ===================  ==========================================  ================================
+
+Output rows are counted from 0 at each short frame start, that is at the short
+row that carries ``adc_frame_start``. ``adc_frame_start`` also comes once with
+a long row in each frame, and that long frame start changes no output marker.
+``adc_short``, ``adc_ob_row`` and ``adc_frame_start`` are read with beat 0 only
+(interface specification, section 2).
+
+The other rows and the gaps between rows behave as follows.
+
+- A long row gives no output. It is held in a delay bank and merged into the
+  output of its short row, which arrives three slots later (specification,
+  section 2). At full rate short rows take every second slot, so output rows
+  start 528 cycles apart.
+- An OB row of either exposure gives no output. It feeds the black level, the
+  reference and the row-noise estimate of that row.
+- A short row whose long row is in neither bank is still sent, with the short
+  pixel scaled by the exposure ratio, and sets PIX_STATUS.LONG_MISSING (specification, section 5).
+- A row broken by an early row start or by ``adc_valid`` at 0 sets
+  PIX_STATUS.ROW_ERROR. It still counts in the output row count, but the
+  number and values of its output beats are undefined (interface
+  specification, section 2).
+- Rows that arrive before the configuration has been loaded after a pixel
+  reset are discarded and give no output. Output resumes at the first short
+  frame start after the reload (specification, section 8.3).
+- In blanking and between output rows ``fmt_valid`` and the four markers are
+  0 and ``fmt_pixel`` keeps the last valid beat. There is no backpressure.
+- In pixel reset all formatter outputs are 0.
+
+The interface specification (sections 1 and 3) and the specification
+(sections 2, 6 and 13) agree on these rules and on the latency.
+
+4 Clocks, modes, resets and port timing
+=======================================
+
+4.1 Clocks and modes
+--------------------
+
+``pix_clk`` (140 MHz, 7.142 ns) clocks the pipeline, the memories and the
+pixel-domain registers, and ``apb_pclk`` (50 MHz, 20 ns) the APB slave and the
+staging and commit registers. The two clocks are asynchronous and need no
+phase relation. The APB timeout covers the longest wait for a coefficient
+access only while ``pix_clk`` runs at 105 MHz or more, so at a slower pixel
+clock software makes its coefficient accesses in blanking (interface
+specification, section 7.3).
+
+The block is signed off in the two modes of the next table. Both clocks carry
+0.2 ns of setup and 50 ps of hold uncertainty, and cell and net delays carry
+a derate of 5% either way.
+
+.. table:: Modes
+
+   ============  =================  =================  =========  =======  ===============
+   Mode          pix_clk            apb_pclk           test_mode  scan_en  Constraints
+   ============  =================  =================  =========  =======  ===============
+   Functional    140 MHz, 7.142 ns  50 MHz, 20 ns      0          0        cdfe_func.sdc
+   Scan shift    25 MHz, 40 ns      25 MHz, 40 ns      1          1        cdfe_shift.sdc
+   ============  =================  =================  =========  =======  ===============
+
+In use, ``test_mode`` and ``scan_en`` are tied to 0. ``test_mode`` at 1
+bypasses the reset synchronisers, and ``scan_en`` at 1 shifts the chains and
+opens the clock gates.
+
+4.2 Port budgets
+----------------
+
+The port budgets are given in the next table. Each counts from the mean
+arrival of its clock at the block's registers (interface specification,
+section 1), and each minimum is 0.
+
+.. table:: Port budgets, functional mode
+
+   ========================  ====================================  ========  ===============================
+   Interface                 Ports                                 Clock     Budget
+   ========================  ====================================  ========  ===============================
+   ADC, north                adc_valid, the four markers,          pix_clk   input delay at most 2.9 ns
+                             adc_reset_sample, adc_signal_sample
+   Formatter, south          fmt_valid, the four markers,          pix_clk   output delay at most 3.2 ns
+                             fmt_pixel
+   APB inputs, west          apb_psel, apb_penable, apb_pwrite,    apb_pclk  input delay at most 8 ns
+                             apb_paddr, apb_pwdata
+   APB outputs, west         apb_prdata, apb_pready, apb_pslverr   apb_pclk  output delay at most 8 ns
+   Scan chains 0 to 7, west  scan_in[7:0], scan_out[7:0]           pix_clk   2.9 ns in, 3.2 ns out
+   Scan chain 8, west        scan_in[8], scan_out[8]               apb_pclk  2.9 ns in, 3.2 ns out
+   Resets                    pix_rst_n, apb_presetn                \-        at most one ``pix_clk`` period
+                                                                             into the block, no hold check
+   ========================  ====================================  ========  ===============================
+
+In scan shift all input and output delays are 10 ns of the 40 ns period.
+All inputs, clocks and resets included, are assumed to be driven by a
+``sg13g2_buf_4``, and all outputs to drive 10 fF.
+
+The mean arrival of each clock at its registers, measured from its pin in
+the pass-4 sign-off (check ``clocks``), is given in the next table. The
+budgets above hold when the ADC, the formatter and the APB master are clocked
+in step with these arrivals. At the slow corner the port registers lie within 0.204 ns of the mean
+for ``pix_clk`` and 0.188 ns for ``apb_pclk``.
+
+.. table:: Mean clock arrival at the registers
+
+   ========  ========  ========  ========
+   Clock     Slow      Typical   Fast
+   ========  ========  ========  ========
+   pix_clk   2.497 ns  1.592 ns  1.092 ns
+   apb_pclk  1.561 ns  0.990 ns  0.672 ns
+   ========  ========  ========  ========
+
+4.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser in its own domain (specification, section 9.2). Either may be
+asserted at any time, alone or with the other. What each does alone is given
+in the next table, from the interface specification, sections 2, 4 and 7.3.
+
+.. table:: Resets
+
+   ===========  ==================================================  ==================================================
+   Reset        Inside the block                                    At the ports
+   ===========  ==================================================  ==================================================
+   pix_rst_n    Clears the pipeline, the delay-bank tags, the       The ADC port accepts nothing in reset. Its first
+                black level and reference, PIX_STATUS and both      beat is the one sampled on the third ``pix_clk``
+                shadow sets. The coefficient words are kept.        rising edge after the release. Every formatter
+                                                                    output is 0 in reset. An APB access to a
+                                                                    pixel-domain resource ends with PSLVERR.
+   apb_presetn  Clears the staging registers, APB_STATUS,           ``apb_pready``, ``apb_pslverr`` and
+                COMMIT.VALID and any APB access in progress. The    ``apb_prdata`` are 0 in reset. The domain leaves
+                pixel domain goes on with its current shadow sets.  reset on the second ``apb_pclk`` rising edge
+                                                                    after the release.
+   ===========  ==================================================  ==================================================
+
+After a pixel reset the shadow sets are stale until the APB side has sent
+the committed configuration again and a frame start has loaded it, so no row
+is processed in that time (specification, section 8.2). After both resets
+the shadow sets stay stale until software commits.
+
+4.4 Test pins
+-------------
+
+There are nine scan chains. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, chains 0 to 7 on ``pix_clk`` and chain 8 on ``apb_pclk``.
+Their lengths on the final database of pass 4, from its scan flush, are
+given in the next table.
+
+.. table:: Scan chains of pass 4
+
+   =====  ========  ======
+   Chain  Clock     Flops
+   =====  ========  ======
+   0      pix_clk   743
+   1      pix_clk   743
+   2      pix_clk   743
+   3      pix_clk   743
+   4      pix_clk   744
+   5      pix_clk   740
+   6      pix_clk   745
+   7      pix_clk   737
+   8      apb_pclk  258
+   =====  ========  ======
+
+The chains are stitched by location after placement, so their lengths can
+differ by a few flops in another run. A load of the longest chain takes 745
+shift cycles, 29.8 us at 25 MHz.
+
+5 Hand-off views
 ================
 
-The formatter receives the south-edge pins, on Metal4, with lane ``i``'s
-pixel bits under the lane and the markers at the centre.
+``make views`` writes the views of the A0 final database to ``build/views/``,
+as given in the next table. The corners are slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterises the SRAMs'
+fast corner at -55 C, and the fast views use it.
 
-.. table:: South-edge pins
+.. table:: Hand-off views
 
-   ====================================  ==============================
-   Pins                                  x range (um)
-   ====================================  ==============================
-   fmt_pixel[15:0], lane 0               1,395.4 to 1,538.9
-   each further lane                     about 153 um further east
-   lanes 4 to 7                          from 2,083.7
-   fmt_valid and the four markers        2,010.2 to 2,071.2
-   ====================================  ==============================
+   ================================  ==============================================================
+   File                              Contents
+   ================================  ==============================================================
+   cdfe.gds                          the final GDS with metal fill, TopMetal2 empty
+   cdfe.lef                          abstract with the signal pins, the TopMetal1 supply straps as
+                                     pins, and obstructions on Metal1 to TopMetal1
+   cdfe.v                            netlist, without the fill and decap cells, which carry no signal
+   cdfe_slow.spef and so on          OpenRCX extraction per corner, the nominal rules scaled by
+                                     1.12, 1.00 and 0.88 as in sign-off
+   cdfe_slow.lib and so on           timing model per corner, from the netlist and SPEF in the
+                                     functional mode
+   cdfe_func.sdc, cdfe_shift.sdc     the block's constraints per mode, with propagated clocks
+   cdfe_pins.csv                     pin table, section 2
+   logs/                             the log of each view
+   ================================  ==============================================================
 
-The formatter's line timing rests on the fixed latency in the next table.
+Chip integration uses the views as follows.
 
-.. table:: Formatter port timing
+- The LEF and the GDS are the block in the chip's floorplan, routing and GDS
+  merge. The LEF obstruction ends at x = 3,884.3 um, but the pass-4 GDS has
+  metal fill on Metal1 to Metal5 up to x = 3,892.97 um, so the whole outline
+  is kept free of chip wiring on Metal1 to TopMetal1.
+- The Liberty models time the block at chip level in the functional mode.
+  Their arcs are referred to the block's clock pins and include its clock
+  tree. The scan shift mode has no model, so it is timed with the netlist,
+  the SPEF files and ``cdfe_shift.sdc``.
+- The netlist and SPEF time the boundary paths flat. The SPEF header declares
+  ``|`` as the divider, so that the flat names with slashes are taken whole,
+  as in the netlist.
+- The SDC files give the block's budgets. Each budget is referred
+  (``-reference_pin``) to the clock pin of the register whose arrival is
+  nearest the mean.
+- The pin table gives the ADC and formatter owners their pin positions.
 
-   ==========================  =================================================
-   Item                        Value
-   ==========================  =================================================
-   Latency                     20 ``pix_clk`` cycles from a short-row beat on the
-                               ADC port to its merged beat on the formatter
-                               port, for every beat, including the last beats
-                               before blanking
-   Output delay budget         3.2 ns at most, at least 0 ns, with 10 fF of load
-   Output rows                 256 beats each, one per processed short row that
-                               is not an OB row; none for long or OB rows
-   Backpressure                none
-   ==========================  =================================================
+6 Revision A1 respin
+====================
 
-4 APB and test
-==============
+Revision A1 adds a clamp to +-256 codes on the row-noise broadcast, between
+the estimator's mean register and the lanes' broadcast register, and the
+sticky write-one-to-clear bit PIX_STATUS.RN_SATURATED (bit 2). In A1 the bit
+is set on every row whose mean is clamped, OB rows included and whatever
+CTRL.ROWNOISE_EN holds, and ROW_NOISE keeps reading the unclamped mean
+(specification, section 12). In A0 the bit reads 0. A1 is made from spare
+cells, and only metal and via layers change. No cell is added, moved or
+resized, and the pins, the outline and the supply straps stay as in A0, so
+sections 2 to 4 hold for both revisions. The spare flop of the new bit joins
+the nearest pixel-domain scan chain, which is one flop longer in A1.
 
-The APB and test pins lie on the west edge on Metal5, at the heights of the
-two coefficient SRAM channels. PCLK, PRESETN, PSEL, PENABLE, PWRITE, PADDR and
-PWDATA lie between 517 and 645 um, PRDATA, PREADY and PSLVERR between 184 and
-262 um, and ``test_mode``, ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``
-between 133 and 182 um. Their input and output budgets are 8 ns at 50 MHz.
-In use, ``test_mode`` and ``scan_en`` are tied to 0. In scan shift both
-clocks run at 25 MHz with both test controls at 1, and chain 8 is the
-APB-domain chain.
+The respin is run from the A0 final database of the closing run with the
+steps of the next table. The A1 RTL, bench and model are patches in eco/,
+which are applied to a copy of the checkout, so the committed files still
+build A0.
 
-5 Clocks and resets
-===================
+.. table:: Respin steps
 
-``pix_clk`` and ``apb_pclk`` are asynchronous to each other and need no
-phase relation. Each reset may be asserted at any time, alone or together,
-and is released inside the block through its own synchroniser. What each
-reset alone does is given in section 7.3 of the interface specification.
+   ========================================  ======================================================================
+   Step                                      What it does
+   ========================================  ======================================================================
+   ``make final``                            Builds the A0 final database, GDS and SDC in ``build/flow/``.
+   ``make respin``                           Runs flow/respin.tcl on the A0 final database. The script finds the
+                                             registers, nets and free spares by query, maps the A1 logic onto the
+                                             nearest spares, reroutes the changed nets and repairs their antennas
+                                             by a change of layer, since no diode can be added. It writes
+                                             ``build/a1/respin.odb`` and its reports in ``build/a1/reports/``.
+   ``make a1-final``                         Runs the flow's finish on the A1 database with the fill rules of A0,
+                                             then the metal fill, and writes ``build/a1/final.odb``,
+                                             ``final.sdc`` and ``final.gds``.
+   ``make a1``, ``make a1-synth``            Make the patched copy in ``build/a1/`` and synthesize it, for the
+                                             sign-off's comparison with the A1 RTL.
+   ``signoff run signoff/cdfe_a1.toml``      Signs off A1.
+   ========================================  ======================================================================
+
+flow/respin.tcl refuses a database that has already been changed. It writes
+the spares it used, the changed nets and the timing of the new paths to its
+log and to ``build/a1/reports/respin_timing.rpt``. The spare-cell map of both
+revisions is doc/spare_map.rst, which scripts/spare_map.tcl generates from
+the A0 and A1 final databases. signoff/cdfe_a1.toml is the A1 sign-off
+configuration, with the limits of A0.
+
+A1 has so far had only a dry run, on the antenna-closed database of pass 4
+(run record of pass 4, section 5). It used 35 spare cells and changed 68
+nets, and detailed routing ended with 0 violations. The two nets over the
+antenna ratio were repaired by a change of layer. Setup slack was +0.630 ns
+and hold slack +0.080 ns on the script's extraction, scripts/respin_check.tcl
+found the same instances and ports as in A0, and scripts/respin_prove.sh
+passed 238,592 checks with no miss. The A1 RTL passes its bench in the
+patched copy (verification notes, section 8). ``make respin`` and
+``make a1-final`` have not yet been run on a final database, A1 has not been
+through sign-off, and no layer-by-layer XOR of the A0 and A1 GDS has been
+made. ``make views`` writes the views of A0 only.
+
+7 Provided by chip integration
+==============================
+
+The block relies on the chip for the following.
+
+- The die's TopMetal2 grid over the block, joined to each TopMetal1 strap.
+  The block leaves TopMetal2 empty, so the kit's TopMetal2 density rule over
+  the block is met by the die.
+- A share of the static IR drop. The specification's limit is 2% per rail,
+  and the block's sign-off counts it with ideal supplies at the TopMetal1
+  pins, where the block used 0.096% on VDD and 0.078% on VSS. The die's drop
+  down to the pins adds to these, and the sum is held within the chip's
+  limit.
+- Input drivers as strong as the assumed ``sg13g2_buf_4`` and output loads
+  within the assumed 10 fF. Other drivers or loads are timed again with the
+  Liberty views, or with the netlist and SPEF views.
+- ADC, formatter and APB master clocks balanced to the block's mean arrivals
+  of section 4.2.
+- ``test_mode`` and ``scan_en`` tied to 0 in use.
+- No chip wiring on Metal1 to TopMetal1 over the outline.

@@ -87,8 +87,26 @@ proc read_parasitics {} {
 # Abstract
 # ------------------------------------------------------------------------------
 
+# The bloated obstructions end at the last database shape, short of the east
+# edge, while the GDS fill reaches the outline. Each is widened to the whole
+# outline, so that no chip wire is drawn over the fill.
 if {$step eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $output
+  set channel [open $output]
+  set text [read $channel]
+  close $channel
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} { error "no SIZE in $output" }
+  set start [string first "\n  OBS\n" $text]
+  set end   [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0 || [string first "\n  OBS\n" $text [expr {$start + 1}]] >= 0} {
+    error "$output holds no single OBS section"
+  }
+  set obstructions [string range $text $start $end]
+  set count [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obstructions "RECT  0 0 $width $height ;" obstructions]
+  if {!$count} { error "no obstruction in $output" }
+  set channel [open $output w]
+  puts -nonewline $channel [string replace $text $start $end $obstructions]
+  close $channel
 }
 
 # ------------------------------------------------------------------------------
