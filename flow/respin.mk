@@ -58,3 +58,23 @@ $(A1_BUILD)/final.gds: $(A1_BUILD)/respin.odb $(FLOW_BUILD)/final.key $(FLOW_FIL
 	mv $(A1_BUILD)/final.part.gds $@
 
 $(A1_BUILD)/final.odb: $(A1_BUILD)/final.gds ;
+
+# ------------------------------------------------------------------------------
+# Views and sign-off of A1
+# ------------------------------------------------------------------------------
+
+.PHONY: a1-views a1-signoff
+
+# The view rules of A0 run again with the A1 database, from the environment
+# so that no stage key sees a setting of its own.
+a1-views: $(A1_BUILD)/final.gds
+	env VIEWS_DIR=$(A1_BUILD)/views VIEWS_DB=$(A1_BUILD)/final.odb VIEWS_GDS=$(A1_BUILD)/final.gds \
+	  $(MAKE) --no-print-directory views
+
+# A1 is held to every A0 target but the spare share, so its final database is
+# checked by the sign-off command and the scan flush, not by check-final.
+a1-signoff: a1-final a1-views a1-synth
+	scripts/reset_check.sh "$$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name \
+	  for name in json.load(open(sys.argv[1] + '/design.json'))['files']))" $(A1_BUILD))"
+	SCAN_BUILD=$(A1_BUILD)/scan scripts/scan_flush.sh $(A1_BUILD)/final.odb
+	signoff run signoff/cdfe_a1.toml -j $(SIGNOFF_CORES) --record
