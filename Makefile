@@ -10,6 +10,7 @@ include flow/full.mk
 include flow/views.mk
 include flow/respin.mk
 include eco/a1.mk
+include scripts/handoff.mk
 
 .PHONY: test model-test golden golden-check function reset-check scan-flush early signoff
 
