@@ -45,10 +45,14 @@ early: $(FLOW_BUILD)/placed.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Rebuilds the layout and the hand-off views from the committed files, runs
-# the project's own checks on them, and then the whole sign-off, whose figures
-# go to runs/signoff.csv. It takes hours, so it stays out of CI.
+# Rebuilds both revisions and their hand-off views from the committed files,
+# runs the project's own checks on them and the whole sign-off of each, whose
+# figures go to runs/signoff.csv, and then the XOR of their GDS and the spare
+# map. It takes hours, so it stays out of CI.
 signoff: final views check-floorplan check-final reset-check
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb
 	scripts/scan_flush.sh $(FLOW_BUILD)/final.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --record
+	$(MAKE) --no-print-directory a1-signoff
+	$(MAKE) --no-print-directory gds-xor
+	$(MAKE) --no-print-directory spare-map
