@@ -449,6 +449,8 @@ out may still be performed.
 The outline is a 5:1 strip between the ADC array and the formatter.
 Utilization counts standard cells, spares included, plus macros over the core
 area, measured after global placement before timing repair, and starts at 52%.
+With the locked die and the spares sized for the final area, the placed
+design starts at 52.2%.
 The macro area is 656,122 um2. The die follows from the synthesized standard
 cell area ``Ac`` (logic, scan flops and port buffers), a repair allowance of
 9% measured on the first placement, and spares of 2% of the placed standard
@@ -547,20 +549,27 @@ first stage. In scan shift both clocks run at 25 MHz and ``scan_en`` and
 12 Spares and the metal-only respin
 ===================================
 
-Spares are 2% of standard-cell area, placed after global placement with inputs
-tied. The number of sites follows from the 60 um rule and their contents from
-the 2% budget. The sites are a staggered lattice between the two stacks,
+Spares are at least 2% of the standard-cell area of the final database,
+spares included, and are placed after global placement with inputs tied. The
+clock tree, timing and hold repair, the ECO and the antenna diodes still add
+cells after that point, so the budget is taken from the expected final area,
+1.18 times the logic area at spare insertion. Pass 4 measured 1.144 (858,480
+um2 at insertion, 981,670 um2 in the final database), and the margin covers a
+new placement. The number of sites follows from the 60 um rule and their
+contents from the budget. The sites are a staggered lattice between the two stacks,
 dense enough that every point is within 56.5 um of a site, two lines along
 each SRAM channel, and a site of its own for any cell still beyond 58.5 um. Every site holds a tie cell, an
 inverter, a NAND2, a NOR2 and a MUX2 in one row. Six full sites, each with a
 scan flop and a second MUX2, stand beside the estimator's mean register and
 two beside the status register. The area left in the budget goes to scan
-flops spread evenly over the other sites. With the trial netlist and the
-floorplan of pass 2 this gives 319 sites and 39 flops, 1.98% of the placed
-standard-cell area, and the farthest placed cell is 56.8 um from a site
-(runs/second_pass.rst). The 60 um rule asks for so many sites that the budget
-leaves a flop in only about one site in eight, against one in two in the first
-plan.
+flops spread evenly over the other sites, where the metal-only change of a
+later revision is most likely to need a register. With the frozen netlist
+this gives 320 sites and 85 flops, 20,675 um2 or 2.33% of the placed
+standard-cell area, and the farthest placed cell is 56.7 um from a site (run
+pass-5, in the run record of the closing run of revision A0). The 60 um rule asks for so many sites that the
+budget leaves a flop in about one site in four. The final database is held to
+the 2% share and the 60 um rule by ``make check-final``, over every placed
+cell but fill and decaps.
 
 Revision A1 adds a clamp to +-256 codes between the estimator's mean register
 and the lane-group broadcast registers, and the sticky write-one-to-clear bit

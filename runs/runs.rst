@@ -136,3 +136,23 @@ reached does not give.
      - 0
      - 885,019
      - fourth_pass.rst, clean make signoff; routed database identical to pass 3; extracted at nominal after the ECO
+   * - decap-trial
+     - 0176d27
+     - GDS of pass 4 with decaps
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1
+     - 885,019
+     - fifth_pass.rst, decaps in place of clear fill cells on the pass-4 layout; DRC found TM2.c alone
+   * - pass-5
+     - 2b96354
+     - GDS, ECO rounds, antenna closure, sign-off
+     - +0.690
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 888,178
+     - fifth_pass.rst, closing run of A0 from a clean checkout; extracted at nominal after the ECO

@@ -5,17 +5,17 @@ cdfe,bench_latency_cycles,20
 cdfe,bench_power_from_ns,1178
 cdfe,bench_power_to_ns,193934
 cdfe,bench_row_cycles,264
-cdfe,cell_area_um2,1.00041e+06
+cdfe,cell_area_um2,1.00509e+06
 cdfe,core_area_um2,2.95736e+06
 cdfe,die_area_um2,3.03171e+06
-cdfe,excepted_endpoints,2484
+cdfe,excepted_endpoints,2478
 cdfe,exceptions,10
-cdfe,hold_slack_ns,0.07339
+cdfe,hold_slack_ns,0.070085
 cdfe,latency_spread_cycles,0
 cdfe,max_delays_ns,47.142
 cdfe,period_ns,7.142
-cdfe,power_mw,102.657
-cdfe,setup_slack_ns,0.399627
+cdfe,power_mw,104.765
+cdfe,setup_slack_ns,0.479618
 cdfe,synth_cells,50723
-cdfe,timed_endpoints,28941
-cdfe,wire_length_um,3.04402e+06
+cdfe,timed_endpoints,28938
+cdfe,wire_length_um,3.05791e+06

@@ -10,7 +10,7 @@ built with OpenROAD-flow-scripts.
 
 ![Routed CDFE, coloured by unit](doc/images/cdfe_routed.png)
 
-Routed layout of pass 4 (runs/fourth_pass.rst): coefficient SRAMs at the west
+Routed layout of run pass-5, the closing run of revision A0: coefficient SRAMs at the west
 end and delay SRAMs at the east end (grey), each pair facing a 142 um channel,
 lanes 0 to 7 (oranges, pinks, olives and cyans), estimator (red), coefficient
 store (blue), delay store (green), APB and pixel control (purple), capture and
@@ -18,59 +18,67 @@ stage control (brown), spare groups (black).
 
 ## Status
 
-The design is **not signed off**. RTL is frozen (section below). Pass 4 is
-`make signoff` from a clean checkout (runs/fourth_pass.rst): synthesis to
-detailed routing in a build folder that started empty at commit 4a03d69,
-then the ECO in rounds, the antenna closure, fill and GDS, the hand-off views,
-the project's own checks and the whole `signoff run --record`, at commit
-0a3ee47. The commits between the two change no input of the stages up to
-routing.
-Its routed database is byte for byte that of pass 3. Its verdict was SIGNOFF
-FAIL with 26 checks passed. Every electrical pin passed at every corner, and
-the check failed only because signoff/pending still held the electrical row
-of pass 3, which has been taken out since; `signoff run --only electrical`
-on the same build with the new list passed (19 of 19 items). DRC is open on one marker, the
-kit's TopMetal2 density rule, which the block cannot meet since TopMetal2
-belongs to the die (signoff/pending, a 'tool:' row). The cell estimate stays
-missed.
+Revision A0 is closed but **not signed off**: its verdict is SIGNOFF OPEN,
+with one open item that the block cannot meet. The closing run, pass-5 (run
+record of the closing run of revision A0, in runs/), is `make signoff` from a
+clean checkout in a build folder that started empty. It began at commit
+0176d27, and the checkout was brought to commit 2b96354 before its views
+stage. The commits between change no input of the layout stages, so `make`
+at 2b96354 rebuilds the same A0 database, GDS and views, which are the start
+of revision A1. Its sign-off passed 28 checks, the lock included, and left
+DRC open on the kit's TopMetal2 density rule alone (TM2.c, at least 25% on
+the block). TopMetal2 belongs to the die, so the block leaves it empty, and
+signoff/pending lists the rule as a fault of the check for such a block
+('tool:'). In its place stand the fill script's densities of the final GDS,
+every layer a point or more inside its limits (Activ 39.89%, Metal3 37.38%
+the lowest), and an empty TopMetal2.
+
+Revision A1 has been cut from the pass-5 database (`make respin`,
+`make a1-final`, `make a1-views`) but has not been through sign-off, and the
+GDS XOR of A0 and A1 has been run only on the pass-4 dry run.
 
 The next table gives the requirements' targets against the measured figures.
-Runs are named as in runs/runs.rst, and the RTL function figures come from
+Runs are named as in runs/runs.rst. Figures of run pass-5 come from the
+build of commit 2b96354, and the RTL function figures from the RTL frozen at
 commit 75f1c65.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.400 ns (func, slow) | pass-4, `signoff` (`slack`) | met |
-| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.073 ns (fast) | pass-4, `signoff` (`slack`) | met |
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.480 ns (func, slow) | pass-5, `signoff` (`slack`) | met |
+| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns (fast) | pass-5, `signoff` (`slack`) | met |
 | Throughput | 264 cycles per exposure row, sustained | 264 | bench run `workload` | met |
 | Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | all bench runs | met |
-| Outline | 5:1 strip | 3,893.40 x 778.68 um | pass-4 | met |
-| Starting utilization, spares included | 52% | 52.1% | pass-4, `make check-floorplan` | met |
-| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 1.98%, farthest cell 56.9 um, 319 groups, 41 flops | pass-4, `make check-floorplan` | met at placement |
-| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | pass-4 | met (sign-off `routing` and `antenna` pass) |
-| Static IR drop | 2% per rail | passes, fed at every TopMetal1 supply pin | pass-4, `signoff` (`ir`) | met |
-| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; port registers within 0.194 ns (pix_clk) and 0.266 ns (apb_pclk) of their mean at slow, every SRAM clock 0.35 to 0.45 ns ahead of its registers | pass-4, `signoff` (`clocks`), `make clock-report` | met |
-| Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | pass-4, `signoff` (`electrical`) | met |
+| Outline | 5:1 strip | 3,893.40 x 778.68 um, 3,031,713 um2, the locked outline | pass-5, `signoff` (`lock`, `goals`) | met |
+| Starting utilization, spares included | 52% | 52.2% in the locked die, with the spares sized for the final area | pass-5, `make check-floorplan` | met |
+| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.06% of the final standard-cell area (2.33% at placement), every one of 64,775 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | pass-5, `make check-final` | met on the final database |
+| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | pass-5 | met (sign-off `routing` and `antenna` pass) |
+| Static IR drop | 2% per rail | 0.086% (1.03 mV) at 104.8 mW, fed at every TopMetal1 supply pin | pass-5, `signoff` (`ir`) | met |
+| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; insertion 2.479 ns (pix_clk) and 1.561 ns (apb_pclk) at slow, port-register skew 0.217 ns, clock-pin slew 81 ps at worst; every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow | pass-5, `signoff` (`clocks`), `make clock-report` | met |
+| Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | pass-5, `signoff` (`electrical`) | met |
 | Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | runs/trial_netlist.rst section 6, commit bf6c940, scripts/cell_count.tcl | plan corrected, above the estimate |
-| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | pass-4, scripts/scan_flush.sh | met |
-| Function | bench, coverage, mutants | 10 runs pass on the RTL and on both netlists; 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | pass-4, `signoff` | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF FAIL, 26 checks passed; electrical failed only for a stale pending row; drc open on TM2.c alone (pending, tool row). 102.7 mW, 3.04 m of wire, 0 router violations (runs/signoff.csv) | pass-4, `signoff run --record` | open |
-| Metal-only respin A1 | changes in metal and via layers only | dry run on the pass-4 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, 2 antenna nets repaired by a change of layer to none, setup +0.630 ns and hold +0.080 ns, metal-only by scripts/respin_check.tcl, proof of 238,592 checks with 0 misses; not yet through sign-off, no GDS XOR | runs/fourth_pass.rst, section 5 | open |
+| Density | the kit's density rules, TopMetal2 left to the die | every filled layer a point or more inside its limits: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | pass-5, scripts/metal_fill.py | met but TM2.c (pending, tool row) |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | pass-5, scripts/scan_flush.sh | met |
+| Function | bench, coverage, mutants | 10 runs pass on the RTL and on both netlists; 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | pass-5, `signoff` | met |
+| Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row). 104.8 mW, 3.06 m of wire, 0 router violations (runs/signoff.csv). A1 not yet through sign-off | pass-5, `signoff run --record` | open |
+| Metal-only respin A1 | changes in metal and via layers only | `make respin` on the pass-5 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, no net over the antenna ratio, setup +0.691 ns and hold +0.079 ns (OpenROAD); A1 bench 16 of 16 runs on the patched RTL; the GDS XOR passed on the pass-4 dry run with only metal, via and fill layers differing; not yet through sign-off | pass-5, run record section 8; pass-4 dry run | open |
 
 Open items beyond the table:
 
 - TopMetal2 belongs to the die, so the block leaves it empty, and the kit's
   TM2.c density rule fails on the block alone. It stands in signoff/pending
-  as a fault of the check ('tool:'); pass 3, with TopMetal2 filled, passed
-  every density rule.
+  as a fault of the check ('tool:'), and A0 is therefore not SIGNOFF PASS.
+  Pass 3, with TopMetal2 filled, passed every density rule.
 - The synthesized block is 48,436 cells without synthesis buffers, against
   the requirements' estimate of about 30,000, with the function whole. The
   specification's budget now carries the measured count by unit and the
   reason for each unit over its first budget (runs/trial_netlist.rst,
   section 6).
-- The Activ density has 0.14% to spare after the tiled fill.
-- A1 has not been through the sign-off command, and the layer-by-layer GDS
-  XOR of A0 and A1 has not been made.
+- Decaps take the place of every fill cell that no Metal1 signal shape comes
+  near (161,069 in pass-5), which lifts Activ from 35.14% to 39.89%. The decap
+  trial on the pass-4 layout passed LVS and found TM2.c alone in DRC.
+- A1 has not been through the sign-off command, and the GDS XOR of A0 and A1
+  has been run on the pass-4 dry run only. doc/spare_map.rst is still the map
+  of that dry run.
 - The lanes are placed freely between the SRAM stacks rather than as ordered
   columns. Column fences were tried and cost 0.9 ns of slack and twice the
   congestion estimate (runs/fences.rst).
@@ -105,8 +113,11 @@ check-floorplan`).
 | `make eco` | slew, capacitance, setup and hold repair on the routed block's extracted wires, in rounds until no miss is left, and the reroute of what changed |
 | `make antenna` | antenna repair on the detailed wires after the ECO, diodes first and then a change of layer, until no net is over the ratio; `make final` reads its database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, the SDC of each mode and the pin table |
-| `make signoff` | rebuilds the layout and the views, runs the project's own checks and the whole `signoff run` with `--record`; from a clean checkout it takes about 5 hours on 8 flow threads (pass 4, runs/fourth_pass.rst) |
-| `make check-floorplan` | holds the placed database to the floorplan, spare and scan targets |
+| `make signoff` | rebuilds both revisions and their views, runs the project's own checks, the whole `signoff run --record` of A0 and then of A1 (`make a1-signoff`), the GDS XOR and the spare map |
+| `make check-floorplan`, `make check-final` | hold the placed database to the floorplan, spare and scan targets, and the final database to the spare share and reach over every placed cell |
+| `make a1`, `make a1-bench`, `make a1-synth` | the A1 RTL, bench and model as the patches in `eco/` applied to a copy in `build/a1`, its bench runs, and its synthesis |
+| `make respin`, `make a1-final`, `make a1-views`, `make a1-signoff` | revision A1 on the A0 final database (flow/respin.tcl), its fill and GDS, its hand-off views, and its checks and sign-off (`signoff/cdfe_a1.toml`) |
+| `make gds-xor`, `make spare-map` | the layer-by-layer XOR of the A0 and A1 GDS, and the spare-cell map doc/spare_map.rst |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
 
