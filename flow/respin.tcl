@@ -296,6 +296,68 @@ dict set nets read_bit_2_a0 [$read_pin getNet]
 puts "Status bit joins the read word at [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName]"
 
 # ------------------------------------------------------------------------------
+# Copies with room for the new loads
+# ------------------------------------------------------------------------------
+
+# The flow SDC's set_max_fanout, which A0 was repaired to
+set fanout_limit 8
+
+# Nets that carry one signal through buffers, the root first
+proc buffer_tree {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set source [driver $net]
+    if {$source eq "" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} break
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  set tree [list $net]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    foreach iterm [[lindex $tree $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && $output ni $tree} { lappend tree $output }
+    }
+  }
+  return $tree
+}
+
+proc sinks {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# A0 has some nets at the fanout limit (the status flags' reset has 8 loads),
+# so each new load goes on the nearest copy of its signal that has room.
+proc roomy {net loads x y} {
+  global fanout_limit
+  set best ""
+  set best_distance 1e9
+  foreach candidate [buffer_tree $net] {
+    if {[sinks $candidate] + $loads > $fanout_limit} continue
+    set source [driver $candidate]
+    if {$source eq ""} continue
+    lassign [centre [$source getInst]] sx sy
+    set distance [expr {hypot($sx - $x, $sy - $y)}]
+    if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
+  }
+  if {$best eq ""} { fail "no copy of [$net getName] has room for $loads more loads" }
+  return $best
+}
+
+lassign [centroid $status_flags] status_x status_y
+lassign [centre [$read_pin getInst]] read_x read_y
+foreach {role loads x y} [list status_reset 1 $status_x $status_y clear_strobe 1 $status_x $status_y \
+                            write_bit_2 1 $status_x $status_y select_status 2 $read_x $read_y] {
+  set net [dict get $nets $role]
+  set tap [roomy $net $loads $x $y]
+  puts [format "Tap %-14s %s, %d loads, for %d more" $role [$tap getName] [sinks $tap] $loads]
+  dict set nets $role $tap
+}
+
+# ------------------------------------------------------------------------------
 # Free spares
 # ------------------------------------------------------------------------------
 
@@ -420,8 +482,6 @@ proc build {gates x y group} {
 }
 
 lassign [centre [[driver $load_tap] getInst]] load_x load_y
-lassign [centroid $status_flags] status_x status_y
-lassign [centre [$read_pin getInst]] read_x read_y
 
 build $clamp $mean_x $mean_y clamp
 build $event $load_x $load_y clamp
