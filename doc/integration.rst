@@ -15,15 +15,14 @@ APB and test pins at its west end. It uses Metal1 to Metal5 for signals,
 Metal1, Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the die.
 Its supply pins are the TopMetal1 straps.
 
-The figures in this document come from pass 4, the ``make signoff`` of a
-clean checkout at commit 0a3ee47 (run record of pass 4), and are read from
-its pin table, LEF and Liberty views, scan flush and sign-off report. The
-pins are placed by flow/floorplan.tcl and the grid is drawn by flow/pdn.tcl.
-Neither script has changed since pass 4, so the positions below hold for the
-current layout. The spares and decaps have been placed anew since then, so
-the power, the IR drop and the scan chain lengths of the closing run will
-differ a little from those given here. The README names the closing run,
-whose views are the ones handed over.
+The figures in this document come from run pass-5, the ``make signoff`` of
+a clean checkout that ends at commit 2b96354 (run record of the closing run
+of revision A0, section 5), and are read from its pin table, LEF and Liberty
+views, scan flush and sign-off report. Pass-5 is the closing run of revision
+A0, and its views are the ones handed over. The pins are placed by
+flow/floorplan.tcl and the grid is drawn by flow/pdn.tcl. Neither script has
+changed since that commit, so the positions below hold for the current
+layout.
 
 The main figures of the block are given in the next table.
 
@@ -38,12 +37,12 @@ The main figures of the block are given in the next table.
    Signal layers           Metal1 to Metal5
    Grid layers             Metal1, Metal5, TopMetal1
    TopMetal2               empty, belongs to the die
-   Power                   102.7 mW at the typical corner on the bench's workload
-   Static IR drop          0.096% (1.15 mV) on VDD, 0.078% (0.94 mV) on VSS, with
+   Power                   104.8 mW at the typical corner on the bench's workload
+   Static IR drop          0.086% (1.03 mV) on VDD, 0.071% (0.85 mV) on VSS, with
                            ideal supplies at the TopMetal1 pins
    ======================  ===========================================================
 
-The power and the IR drop are those of the pass-4 sign-off (checks ``power``
+The power and the IR drop are those of the pass-5 sign-off (checks ``power``
 and ``ir``).
 
 2 Pins
@@ -177,7 +176,7 @@ Metal5 strap of the grid, 1 um clear of it.
 VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, over the full core
 height. Each net has a strap every 37.8 um, and the two nets alternate
 18.9 um apart. The straps are given in the next table, from the LEF of
-pass 4.
+run pass-5.
 
 .. table:: Supply pins
 
@@ -201,7 +200,7 @@ A beat on the ADC port in cycle ``t`` is on the formatter port in cycle
 ``pix_clk`` cycles for every beat, including the last beats before blanking,
 within the specification's limit of 22. The beat is captured on edge ``t + 1``
 and leaves the output register at the south pins on edge ``t + 20``
-(specification, section 6). In the pass-4 sign-off the bench measured 20
+(specification, section 6). In the pass-5 sign-off the bench measured 20
 cycles on all beats of all runs, with no spread.
 
 A row on the ADC port is 264 beats on consecutive cycles, and beat 0 carries
@@ -316,18 +315,18 @@ All inputs, clocks and resets included, are assumed to be driven by a
 ``sg13g2_buf_4``, and all outputs to drive 10 fF.
 
 The mean arrival of each clock at its registers, measured from its pin in
-the pass-4 sign-off (check ``clocks``), is given in the next table. The
+the pass-5 sign-off (check ``clocks``), is given in the next table. The
 budgets above hold when the ADC, the formatter and the APB master are clocked
-in step with these arrivals. At the slow corner the port registers lie within 0.204 ns of the mean
-for ``pix_clk`` and 0.188 ns for ``apb_pclk``.
+in step with these arrivals. At the slow corner the port registers lie within
+0.217 ns of the mean for ``pix_clk`` and 0.178 ns for ``apb_pclk``.
 
 .. table:: Mean clock arrival at the registers
 
    ========  ========  ========  ========
    Clock     Slow      Typical   Fast
    ========  ========  ========  ========
-   pix_clk   2.497 ns  1.592 ns  1.092 ns
-   apb_pclk  1.561 ns  0.990 ns  0.672 ns
+   pix_clk   2.479 ns  1.582 ns  1.088 ns
+   apb_pclk  1.561 ns  0.991 ns  0.673 ns
    ========  ========  ========  ========
 
 4.3 Resets
@@ -364,10 +363,10 @@ the shadow sets stay stale until software commits.
 
 There are nine scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, chains 0 to 7 on ``pix_clk`` and chain 8 on ``apb_pclk``.
-Their lengths on the final database of pass 4, from its scan flush, are
+Their lengths on the final database of run pass-5, from its scan flush, are
 given in the next table.
 
-.. table:: Scan chains of pass 4
+.. table:: Scan chains of run pass-5
 
    =====  ========  ======
    Chain  Clock     Flops
@@ -416,9 +415,9 @@ fast corner at -55 C, and the fast views use it.
 Chip integration uses the views as follows.
 
 - The LEF and the GDS are the block in the chip's floorplan, routing and GDS
-  merge. The LEF obstruction ends at x = 3,884.3 um, but the pass-4 GDS has
-  metal fill on Metal1 to Metal5 up to x = 3,892.97 um, so the whole outline
-  is kept free of chip wiring on Metal1 to TopMetal1.
+  merge. The LEF obstructs the whole outline, 0 to 3,893.40 um by 0 to
+  778.68 um, on every layer from Metal1 to TopMetal1, so the chip's router
+  places no wiring over the block below TopMetal2.
 - The Liberty models time the block at chip level in the functional mode.
   Their arcs are referred to the block's clock pins and include its clock
   tree. The scan shift mode has no model, so it is timed with the netlist,
@@ -476,17 +475,18 @@ revisions is doc/spare_map.rst, which scripts/spare_map.tcl generates from
 the A0 and A1 final databases. signoff/cdfe_a1.toml is the A1 sign-off
 configuration, with the limits of A0.
 
-A1 has so far had only a dry run, on the antenna-closed database of pass 4
-(run record of pass 4, section 5). It used 35 spare cells and changed 68
-nets, and detailed routing ended with 0 violations. The two nets over the
-antenna ratio were repaired by a change of layer. Setup slack was +0.630 ns
-and hold slack +0.080 ns on the script's extraction, scripts/respin_check.tcl
-found the same instances and ports as in A0, and scripts/respin_prove.sh
-passed 238,592 checks with no miss. The A1 RTL passes its bench in the
-patched copy (verification notes, section 8). ``make respin`` and
-``make a1-final`` have not yet been run on a final database, A1 has not been
-through sign-off, and no layer-by-layer XOR of the A0 and A1 GDS has been
-made. ``make views`` writes the views of A0 only.
+A1 was cut from the final database of the closing run of A0, pass-5 (run
+record of the closing run of revision A0, section 8). It used 35 spare cells
+and changed 68 nets, detailed routing ended with 0 violations, and no net was
+over the antenna ratio. Its sign-off proved the A1 database equivalent to the
+patched RTL (``equiv``) and held its placement, base layers, clock tree, pins
+and outline to those of A0 (``frozen``), and the layer-by-layer XOR of the
+A0 and A1 GDS found differences on metal, via and metal-fill layers only.
+That sign-off also found one pin over the fanout limit, the status flags'
+reset buffer with 9 loads, so flow/respin.tcl now takes each new load from
+the nearest buffered copy of its signal with room. A1 has not yet been cut
+and signed off again with that change. ``make a1-views`` writes the A1
+views to ``build/a1/views/``.
 
 7 Provided by chip integration
 ==============================
@@ -498,9 +498,9 @@ The block relies on the chip for the following.
   the block is met by the die.
 - A share of the static IR drop. The specification's limit is 2% per rail,
   and the block's sign-off counts it with ideal supplies at the TopMetal1
-  pins, where the block used 0.096% on VDD and 0.078% on VSS. The die's drop
-  down to the pins adds to these, and the sum is held within the chip's
-  limit.
+  pins, where the block used 0.086% on VDD and 0.071% on VSS in run pass-5.
+  The die's drop down to the pins adds to these, and the sum is held within
+  the chip's limit.
 - Input drivers as strong as the assumed ``sg13g2_buf_4`` and output loads
   within the assumed 10 fF. Other drivers or loads are timed again with the
   Liberty views, or with the netlist and SPEF views.
