@@ -290,8 +290,62 @@ no layer change was needed.
 
 The fanout counts are OpenROAD's, with the antenna diodes among the loads.
 The A1 fill and GDS gave the same front-end densities as A0 and Metal1 to
-Metal5 within 0.02 point of them. The A1 sign-off was started after these
-steps, and its result is not part of this record.
+Metal5 within 0.02 point of them. The four-state reset check passed on the
+patched RTL, and the scan flush passed on the A1 database with chain 5 one
+flop longer (741), which holds the new flag.
+
+``make gds-xor`` compared the two GDS files layer by layer over 44 layers
+and datatypes in 723 s on 3 threads. The differing areas are given in the
+next table, in um2, and every other layer, the front-end layers, TopMetal1,
+TopMetal2 and the boundary included, is identical.
+
+::
+
+   GDS XOR PASS: 44 layers compared, 13 differ, all on metal, via and fill layers
+
+.. table:: Layers that differ between A0 and A1 of run pass-5
+
+   ==============  =========  ==============  ==========
+   Layer           XOR        Layer           XOR
+   ==============  =========  ==============  ==========
+   Metal1          3.5        Metal2 fill     3,912.9
+   Via1            16.4       Metal3 fill     4,175.2
+   Metal2          729.4      Metal4 fill     43,840.8
+   Via2            33.1       Metal5 fill     11,751.0
+   Metal3          1,681.9
+   Via3            8.5
+   Metal4          713.4
+   Via4            2.1
+   Metal5          494.0
+   ==============  =========  ==============  ==========
+
+``make spare-map`` then gave 320 groups of 1,778 cells, 20,675 um2 or 2.06%
+of the final standard-cell area in A0, of which A1 uses 35 cells and leaves
+20,198 um2, 2.01%.
+
+``make a1-signoff`` (``signoff run signoff/cdfe_a1.toml -j 12 --record``)
+proved the A1 database equivalent to the patched RTL (``equiv``, 6 of 6),
+found placement, base layers, clock tree, pins, pin order, outline and ports
+unchanged from A0 (``frozen``, 10 of 10), and passed the 16 bench runs of the
+patched RTL, slack (setup +0.481 ns, hold +0.067 ns), LVS, routing and IR.
+It failed the electrical check on one pin in every mode and corner:
+
+::
+
+   FAIL  electrical   13 of 19 items passed, 208 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_pix_ctrl/place12865/X 9 (at most 8)
+
+The pin is the buffer of the status flags' reset, which had 8 loads in A0,
+and the new flag flop took its reset from the same net. Commit d945a14 makes
+flow/respin.tcl take each new load from the nearest buffered copy of its
+signal with room under the limit; on the pass-5 database it takes the
+flag's reset from net12866, the buffer's input, with 7 loads. The DRC of the A1 GDS had not finished when this record was written.
+
+::
+
+   SIGNOFF verdict of A1 not yet given; every check but drc had run, and electrical had failed
+
+A1 has not been cut again with that change, so A1 stays unsigned.
 
 9 Before and after
 ==================
@@ -329,5 +383,7 @@ The next table compares pass 4 with the closing run on the items of sections
   for it, so revision A0 is not SIGNOFF PASS.
 - The clock report uses placement parasitics, while sign-off's clock figures
   use the extracted ones, so the two give different skews.
+- The respin with the fanout change of commit d945a14 has been run only up
+  to its mapping, not through routing and sign-off.
 - The decap trial's sign-off ran on 4 threads with the flow's other work
   beside it, and its times are not those of an idle machine.

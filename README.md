@@ -34,8 +34,14 @@ every layer a point or more inside its limits (Activ 39.89%, Metal3 37.38%
 the lowest), and an empty TopMetal2.
 
 Revision A1 has been cut from the pass-5 database (`make respin`,
-`make a1-final`, `make a1-views`) but has not been through sign-off, and the
-GDS XOR of A0 and A1 has been run only on the pass-4 dry run.
+`make a1-final`, `make a1-views`) and is **not signed off**. Its sign-off
+proved it equivalent to the patched RTL and metal-only against A0 (`equiv`,
+`frozen`), and the layer-by-layer XOR of the A0 and A1 GDS passed with only
+metal, via and metal-fill layers differing. It failed the electrical check
+on one pin, the status flags' reset buffer at 9 loads against 8, because the
+new flag took its reset from that net. flow/respin.tcl now takes each new
+load from a copy of its signal with room (commit d945a14), and A1 must be cut
+and signed off again with it. Its DRC had not finished at the time of this README.
 
 The next table gives the requirements' targets against the measured figures.
 Runs are named as in runs/runs.rst. Figures of run pass-5 come from the
@@ -59,8 +65,8 @@ commit 75f1c65.
 | Density | the kit's density rules, TopMetal2 left to the die | every filled layer a point or more inside its limits: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | pass-5, scripts/metal_fill.py | met but TM2.c (pending, tool row) |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | pass-5, scripts/scan_flush.sh | met |
 | Function | bench, coverage, mutants | 10 runs pass on the RTL and on both netlists; 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | pass-5, `signoff` | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row). 104.8 mW, 3.06 m of wire, 0 router violations (runs/signoff.csv). A1 not yet through sign-off | pass-5, `signoff run --record` | open |
-| Metal-only respin A1 | changes in metal and via layers only | `make respin` on the pass-5 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, no net over the antenna ratio, setup +0.691 ns and hold +0.079 ns (OpenROAD); A1 bench 16 of 16 runs on the patched RTL; the GDS XOR passed on the pass-4 dry run with only metal, via and fill layers differing; not yet through sign-off | pass-5, run record section 8; pass-4 dry run | open |
+| Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row). 104.8 mW, 3.06 m of wire, 0 router violations (runs/signoff.csv). A1 not signed off: SIGNOFF FAIL on one fanout pin (9 against 8), fixed in the respin script and not yet cut again | pass-5, `signoff run --record` | open |
+| Metal-only respin A1 | changes in metal and via layers only | `make respin` on the pass-5 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, no net over the antenna ratio; sign-off `equiv` and `frozen` pass, setup +0.481 ns, hold +0.067 ns, 16 bench runs pass on the patched RTL; GDS XOR of A0 and A1: 13 of 44 layers differ, all metal, via or metal fill; one fanout pin over its limit | pass-5, run record section 8, `make gds-xor`, `signoff` | open |
 
 Open items beyond the table:
 
@@ -76,9 +82,9 @@ Open items beyond the table:
 - Decaps take the place of every fill cell that no Metal1 signal shape comes
   near (161,069 in pass-5), which lifts Activ from 35.14% to 39.89%. The decap
   trial on the pass-4 layout passed LVS and found TM2.c alone in DRC.
-- A1 has not been through the sign-off command, and the GDS XOR of A0 and A1
-  has been run on the pass-4 dry run only. doc/spare_map.rst is still the map
-  of that dry run.
+- A1 must be cut again with the fanout change of the respin script and
+  signed off. doc/spare_map.rst is the map of pass-5 A0 and its first A1 cut
+  (35 cells used, 2.01% of the standard-cell area left).
 - The lanes are placed freely between the SRAM stacks rather than as ordered
   columns. Column fences were tried and cost 0.9 ns of slack and twice the
   congestion estimate (runs/fences.rst).
