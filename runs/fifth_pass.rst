@@ -339,11 +339,9 @@ The pin is the buffer of the status flags' reset, which had 8 loads in A0,
 and the new flag flop took its reset from the same net. Commit d945a14 makes
 flow/respin.tcl take each new load from the nearest buffered copy of its
 signal with room under the limit; on the pass-5 database it takes the
-flag's reset from net12866, the buffer's input, with 7 loads. The DRC of the A1 GDS had not finished when this record was written.
-
-::
-
-   SIGNOFF verdict of A1 not yet given; every check but drc had run, and electrical had failed
+flag's reset from net12866, the buffer's input, with 7 loads. The DRC of the
+A1 GDS had not finished when this record was written, so the run has no
+verdict here.
 
 A1 has not been cut again with that change, so A1 stays unsigned.
 
