@@ -339,9 +339,20 @@ The pin is the buffer of the status flags' reset, which had 8 loads in A0,
 and the new flag flop took its reset from the same net. Commit d945a14 makes
 flow/respin.tcl take each new load from the nearest buffered copy of its
 signal with room under the limit; on the pass-5 database it takes the
-flag's reset from net12866, the buffer's input, with 7 loads. The DRC of the
-A1 GDS had not finished when this record was written, so the run has no
-verdict here.
+flag's reset from net12866, the buffer's input, with 7 loads. DRC of the A1
+GDS, main and extra rules with density, found TM2.c alone, as in A0, and
+the cell goals of A1 (no cell added, removed, resized or moved) held.
+
+::
+
+   FAIL  drc          3 of 4 items passed, 6649 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1946.70, 389.34) in cdfe
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF FAIL cdfe_a1 (not signed off): 28 passed; failed: drc, electrical; not applicable: rebuilt, levels, faults, record
+
+The pending row of A1's TM2.c, the same fault of the check as in A0, was
+added to signoff/pending after this run had started, so DRC counted as a
+failure here. The electrical miss is the one to mend.
 
 A1 has not been cut again with that change, so A1 stays unsigned.
 

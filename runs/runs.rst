@@ -156,3 +156,13 @@ reached does not give.
      - 0
      - 888,178
      - fifth_pass.rst, closing run of A0 from a clean checkout; extracted at nominal after the ECO
+   * - pass-5 A1
+     - 2b96354
+     - respin, GDS, sign-off
+     - +0.481
+     - 0
+     - +0.067
+     - 0
+     - 1
+     - 888,178
+     - fifth_pass.rst, A1 on 35 spares of the pass-5 database; metal-only, one fanout pin over its limit

@@ -41,7 +41,7 @@ metal, via and metal-fill layers differing. It failed the electrical check
 on one pin, the status flags' reset buffer at 9 loads against 8, because the
 new flag took its reset from that net. flow/respin.tcl now takes each new
 load from a copy of its signal with room (commit d945a14), and A1 must be cut
-and signed off again with it. Its DRC had not finished at the time of this README.
+and signed off again with it. DRC of A1 found TM2.c alone, as in A0, and its verdict was SIGNOFF FAIL on drc and electrical, since the pending row of A1's TM2.c came after the run had started.
 
 The next table gives the requirements' targets against the measured figures.
 Runs are named as in runs/runs.rst. Figures of run pass-5 come from the
