@@ -143,7 +143,7 @@ reached does not give.
      - \-
      - \-
      - \-
-     - 1
+     - \-
      - 885,019
      - fifth_pass.rst, decaps in place of clear fill cells on the pass-4 layout; DRC found TM2.c alone
    * - pass-5
@@ -163,6 +163,6 @@ reached does not give.
      - 0
      - +0.067
      - 0
-     - 1
+     - 0
      - 888,178
      - fifth_pass.rst, A1 on 35 spares of the pass-5 database; metal-only, one fanout pin over its limit
