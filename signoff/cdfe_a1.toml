@@ -20,12 +20,13 @@ gds   = "$a1/final.gds"
 # Metal-only change
 # ------------------------------------------------------------------------------
 
-# Metal1 to Metal5 and their vias carry the change. TopMetal1 is not held,
-# since the flow's density fill is drawn on it again after the reroute.
+# Metal1 to Metal5 and Via1 to Via4 carry the change. The reroute stays on
+# Metal5 and below, and the fill drawn again after it gives TopMetal1 back
+# unchanged, so TopMetal1 and the layers above are held.
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision A1 rewires spare cells in metal and vias only"
 
 [[goal]]
