@@ -32,7 +32,7 @@ named by their ``+test=`` argument.
      - Delaying the SRAM clock raises the macros' input hold need to 1.2 ns at slow.
      - serious
      - SRAM clocks are advanced about 0.4 ns against their registers.
-     - scripts/clock_report.tcl on the pass-1 tree (runs/first_pass.rst): 0.38 to 0.49 ns early at slow, input hold +0.07 ns slow and +0.05 ns fast; routed figures still to come
+     - scripts/clock_report.tcl on the pass-1 tree (Clock tree and routing of the trial netlist, section 2) gave 0.38 to 0.49 ns early at slow, and input hold +0.07 ns slow and +0.05 ns fast. Routed figures are still to come.
    * - R3
      - Stage 6 loaded one cycle late, row edges took OB or next-row neighbours, and gated stages froze in blanking.
      - serious
@@ -57,7 +57,7 @@ named by their ``+test=`` argument.
      - The A1 clamp had no single site and too little slack.
      - serious
      - One clamp between the mean and broadcast registers, six full spare sites beside the mean register.
-     - respin dry run on pass 1 (runs/respin_dry_run.rst): 27 of the clamp's 28 cells at the mean sites, +2.906 ns setup; the routed dry run is still to come
+     - respin dry run on pass 1 (Revision A1 dry run on the pass-1 database, section 8) placed 27 of the clamp's 28 cells at the mean sites, with +2.906 ns setup. The routed dry run is still to come.
    * - R8
      - The A1 flop would load a full clock leaf to 9 sinks.
      - serious

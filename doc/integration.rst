@@ -471,8 +471,8 @@ build A0.
 flow/respin.tcl refuses a database that has already been changed. It writes
 the spares it used, the changed nets and the timing of the new paths to its
 log and to ``build/a1/reports/respin_timing.rpt``. The spare-cell map of both
-revisions is doc/spare_map.rst, which scripts/spare_map.tcl generates from
-the A0 and A1 final databases. signoff/cdfe_a1.toml is the A1 sign-off
+revisions is the CDFE spare cell map, which scripts/spare_map.tcl generates
+from the A0 and A1 final databases. signoff/cdfe_a1.toml is the A1 sign-off
 configuration, with the limits of A0.
 
 A1 was cut from the final database of the closing run of A0, pass-5 (run

@@ -25,9 +25,8 @@ defect correction and the long/short merge. A shared estimator keeps the black
 level and the row-noise estimate.
 
 The ports, the register map and every rule that is visible outside the block
-are given in the interface specification (doc/interface.rst). This document
-gives the processing, the pipeline, the memories, the clocking and the
-physical plan.
+are given in the CDFE interface specification. This document gives the
+processing, the pipeline, the memories, the clocking and the physical plan.
 
 2 Rows and beats
 ================
@@ -122,8 +121,9 @@ format, so 4,096 is a gain of 1.0 and the largest gain is just under 4.0. The
 lanes use its upper ``G`` bits. ``G`` is fixed at synthesis between 10 and 14,
 and the lower ``14 - G`` bits of the field are ignored. The product ``x * g``
 then needs ``14 + G`` bits. ``G`` is 10 (``cdfe_pkg::GAIN_WIDTH``), the width
-that comes nearest the planned cell count. The run record of the trial netlist
-gives the counts at 10, 12 and 14 bits.
+that comes nearest the planned cell count. Section 6 of the run record First
+synthesis and placement of the full CDFE gives the counts at 10, 12 and 14
+bits.
 
 4 Estimator
 ===========
@@ -461,7 +461,7 @@ cell area including themselves:
    core\ area = \frac{1.09 A_c / 0.98 + 656{,}122}{0.52}
 
 at 5:1. With the trial netlist this gives a die of 3,893.40 x 778.68 um
-(runs/trial_netlist.rst).
+(First synthesis and placement of the full CDFE, section 2).
 
 No signal can cross an SRAM north to south, because the macros block Metal1 to
 Metal4 and only Metal5 runs over them, horizontally. The memories therefore
@@ -488,9 +488,9 @@ macros' capture and launch registers and two lines of spare sites. The middle
 MX and R0 macros abut with only a power halo. The two channels share what is
 left of the core height, 142.2 um each with the trial netlist. Every net of a
 pair leaves its channel sideways on Metal3 and Metal5, about 350 to 420 nets a
-channel, and a channel of 100 um left no routing reserve at its mouth
-(runs/first_pass.rst). Soft blockages keep other logic out of the channels'
-mouths.
+channel, and a channel of 100 um left no routing reserve at its mouth (Clock
+tree and routing of the trial netlist, section 3). Soft blockages keep other
+logic out of the channels' mouths.
 
 The ADC sample pins of lane ``i`` lie on the north edge above lane ``i``, and
 the formatter pins of lane ``i`` on the south edge below it. Markers,
@@ -566,7 +566,7 @@ flops spread evenly over the other sites, where the metal-only change of a
 later revision is most likely to need a register. With the frozen netlist
 this gives 320 sites and 85 flops, 20,675 um2 or 2.33% of the placed
 standard-cell area, and the farthest placed cell is 56.7 um from a site (run
-pass-5, in the run record of the closing run of revision A0). The 60 um rule asks for so many sites that the
+pass-5, Closing run of revision A0, sections 2 and 5). The 60 um rule asks for so many sites that the
 budget leaves a flop in about one site in four. The final database is held to
 the 2% share and the 60 um rule by ``make check-final``, over every placed
 cell but fill and decaps.
@@ -615,8 +615,8 @@ to about 33,000. The synthesized design is larger, and the next table
 corrects the budgets to it. The figures are the standard cells of the
 netlist synthesized with the flow's settings at gain width 10, less the
 buffers that synthesis inserts and the floorplan removes. The SRAM macros are
-not counted. The run record of the trial netlist (runs/trial_netlist.rst,
-section 6) gives the run and the counts at 12 and 14 bits.
+not counted. Section 6 of the run record First synthesis and placement of the
+full CDFE gives the run and the counts at 12 and 14 bits.
 
 .. table:: Cells by unit
 

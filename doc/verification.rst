@@ -18,8 +18,8 @@ latency of every beat is exactly 20 cycles. Frames are short in height (one or
 two OB rows and a few active rows) but every row has its full 2,048 columns.
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The runs are given in the next table with the review findings
-(doc/design_review.rst) that they cover.
+``BENCH FAIL``. The runs are given in the next table with the findings of the
+CDFE design review (section 1) that they cover.
 
 .. list-table:: Bench runs
    :header-rows: 1

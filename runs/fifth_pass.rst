@@ -60,10 +60,10 @@ closing run placed 320 sites with 85 flops (41 before):
 3 Cell count
 ============
 
-The count without synthesis buffers, by unit and at gain widths 10, 12 and
-14, is in the run record of the trial netlist, section 6. Width 10 stays the
-nearest to the requirements' estimate, at 48,436 cells, and the
-specification's budget carries the corrected plan by unit.
+The count without synthesis buffers, by unit and at gain widths 10, 12 and 14,
+is in section 6 of the run record First synthesis and placement of the full
+CDFE. Width 10 stays the nearest to the requirements' estimate, at 48,436
+cells, and the specification's budget carries the corrected plan by unit.
 
 4 Activ density
 ===============

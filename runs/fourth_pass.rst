@@ -9,13 +9,14 @@ Run record: ECO rounds, clean make signoff, A1 antenna
 1 Cause
 =======
 
-Pass 3 (third_pass.rst) left the electrical check open at sign-off: 4 pins
-over the slew limit at slow, the worst 0.720 ns against 0.595 ns on the
-``A_ADDR[6]`` pins of both delay SRAMs of bank 1, and 1 pin over the
-capacitance limit, 302.1 fF against 300 fF on a delay capture register. The
-ECO had already taken the drivers of these nets one strength up. The A1 dry
-run left ``u_pix_ctrl/select_status`` over the Metal3 antenna ratio, and
-``make signoff`` had not been run from a clean checkout.
+Pass 3 left the electrical check open at its sign-off (Read multiplexer, clock
+leaves and the ECO reroute, section 8), with 4 pins over the slew limit at
+slow, the worst 0.720 ns against 0.595 ns on the ``A_ADDR[6]`` pins of both
+delay SRAMs of bank 1, and 1 pin over the capacitance limit, 302.1 fF against
+300 fF on a delay capture register. The ECO had already taken the drivers of
+these nets one strength up. The A1 dry run left ``u_pix_ctrl/select_status``
+over the Metal3 antenna ratio, and ``make signoff`` had not been run from a
+clean checkout.
 
 2 The slow SRAM address pins
 ============================

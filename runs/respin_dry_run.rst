@@ -255,13 +255,13 @@ The review items that this run covers are given in the next table.
 
 The following was not run or did not pass:
 
-- the dry run on a routed database. It was started on the routed block of
-  run pass-2 (runs/second_pass.rst) and stopped in detailed routing, which
-  cannot read back the unchanged wires at the SRAM and block pins
-  (DRT-1010), the same fault that stops the ECO stage. Its timing figures on
-  a routed database would also have lacked parasitics, since the timer takes
-  extracted parasitics only through a SPEF, which flow/respin.tcl now writes
-  and reads back;
+- the dry run on a routed database. It was started on the routed block of run
+  pass-2 (Channels, west ports and the routed block, section 5) and stopped in
+  detailed routing, which cannot read back the unchanged wires at the SRAM and
+  block pins (DRT-1010), the same fault that stops the ECO stage. Its timing
+  figures on a routed database would also have lacked parasitics, since the
+  timer takes extracted parasitics only through a SPEF, which flow/respin.tcl
+  now writes and reads back;
 - the Icarus scan flush of the A1 chains. scripts/scan_flush.tcl now takes a
   spare register whose scan enable is no longer tied as a chain member, but
   it has not been run on an A1 database;
@@ -273,5 +273,5 @@ The following was not run or did not pass:
 ==================
 
 The dry run on a routed database was made on pass 3, once the detailed
-router could read the routed wires again. It is recorded in third_pass.rst,
-section 9.
+router could read the routed wires again. It is recorded in section 9 of the
+run record Read multiplexer, clock leaves and the ECO reroute.

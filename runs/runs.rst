@@ -6,7 +6,8 @@
 CDFE runs
 ==========
 
-Each run that decided something is listed in the next table, with its record.
+Each run that decided something is listed in the next table, with the title
+of its run record and a note on the run.
 Slack is at the slow corner for setup and at the fast corner for hold, with
 ideal clocks before the clock tree. Area is the placed standard-cell area,
 spares included, before timing repair. A dash marks a figure that the stage
@@ -35,7 +36,7 @@ reached does not give.
      - \-
      - \-
      - 875,704
-     - trial_netlist.rst, gain width 12
+     - First synthesis and placement of the full CDFE, at gain width 12
    * - fences
      - 6d9d6bb
      - placement
@@ -45,7 +46,7 @@ reached does not give.
      - \-
      - \-
      - \-
-     - fences.rst, rejected
+     - Lane column fences tried at placement. The fences were rejected.
    * - trial-2
      - f24aa5d
      - placement
@@ -55,7 +56,7 @@ reached does not give.
      - \-
      - \-
      - 880,392
-     - trial_netlist.rst, gain width 10
+     - First synthesis and placement of the full CDFE, at gain width 10
    * - pass-1 tree
      - f24aa5d
      - clock tree
@@ -65,7 +66,7 @@ reached does not give.
      - \-
      - \-
      - \-
-     - first_pass.rst
+     - Clock tree and routing of the trial netlist
    * - pass-1 route
      - f24aa5d
      - detailed route, stopped
@@ -75,7 +76,7 @@ reached does not give.
      - 0
      - 9,027
      - \-
-     - first_pass.rst, global-route timing
+     - Clock tree and routing of the trial netlist, with global-route timing
    * - pass-2 A
      - 5aeabc9
      - global route, failed
@@ -85,7 +86,7 @@ reached does not give.
      - 75
      - \-
      - \-
-     - second_pass.rst, APB pins over the macros, APB logic in the channels
+     - Channels, west ports and the routed block. APB pins over the macros and APB logic in the channels.
    * - pass-2 B
      - 5aeabc9
      - global route, failed
@@ -95,7 +96,7 @@ reached does not give.
      - 39
      - \-
      - \-
-     - second_pass.rst, APB port buffers fixed east of the stack
+     - Channels, west ports and the routed block. APB port buffers fixed east of the stack.
    * - pass-2
      - e4c2947
      - GDS
@@ -105,7 +106,7 @@ reached does not give.
      - 0
      - 0
      - 881,677
-     - second_pass.rst, APB pins at the channel heights; sign-off figures
+     - Channels, west ports and the routed block. APB pins at the channel heights, with sign-off figures.
    * - pass-3 A
      - 75f1c65
      - global route, failed
@@ -115,7 +116,7 @@ reached does not give.
      - after hold repair
      - \-
      - 885,019
-     - third_pass.rst, capture clock leaves across the west stack
+     - Read multiplexer, clock leaves and the ECO reroute. Capture clock leaves across the west stack.
    * - pass-3
      - 5b101d3
      - GDS, ECO
@@ -125,7 +126,7 @@ reached does not give.
      - 0
      - 0
      - 885,019
-     - third_pass.rst, split clock gates and the ECO reroute; extracted at nominal after the ECO
+     - Read multiplexer, clock leaves and the ECO reroute. Split clock gates and the ECO reroute, extracted at nominal after the ECO.
    * - pass-4
      - 0a3ee47
      - GDS, ECO rounds, antenna closure
@@ -135,7 +136,7 @@ reached does not give.
      - 0
      - 0
      - 885,019
-     - fourth_pass.rst, clean make signoff; routed database identical to pass 3; extracted at nominal after the ECO
+     - ECO rounds, make signoff from a clean checkout, A1 antenna. Clean make signoff with a routed database identical to pass 3, extracted at nominal after the ECO.
    * - decap-trial
      - 0176d27
      - GDS of pass 4 with decaps
@@ -145,7 +146,7 @@ reached does not give.
      - \-
      - \-
      - 885,019
-     - fifth_pass.rst, decaps in place of clear fill cells on the pass-4 layout; DRC found TM2.c alone
+     - Closing run of revision A0. Decaps in place of clear fill cells on the pass-4 layout, and DRC found TM2.c alone.
    * - pass-5
      - 2b96354
      - GDS, ECO rounds, antenna closure, sign-off
@@ -155,7 +156,7 @@ reached does not give.
      - 0
      - 0
      - 888,178
-     - fifth_pass.rst, closing run of A0 from a clean checkout; extracted at nominal after the ECO
+     - Closing run of revision A0. A0 built from a clean checkout, extracted at nominal after the ECO.
    * - pass-5 A1
      - 2b96354
      - respin, GDS, sign-off
@@ -165,4 +166,4 @@ reached does not give.
      - 0
      - 0
      - 888,178
-     - fifth_pass.rst, A1 on 35 spares of the pass-5 database; metal-only, one fanout pin over its limit
+     - Closing run of revision A0. A1 on 35 spares of the pass-5 database, metal-only, with one fanout pin over its limit.

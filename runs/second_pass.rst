@@ -9,16 +9,16 @@ Run record: channels, west ports and route
 1 Cause
 =======
 
-Pass 1 (first_pass.rst) could be globally routed only with no reserve on
-Metal3 and Metal5, and detailed routing then stalled at 9,027 violations. A
-count of the guides of the pass-1 global route across vertical cut lines
-through the south coefficient channel showed where the tracks went. At
-x = 750 um, 225 guides ran on Metal3 and 177 on Metal5 inside the 100.6 um
-channel, which has about 240 tracks on each layer, while Metal5 over the
-macros next to it carried at most 5. The channel held 1,416 cells, and 415
-nets crossed its mouth. Besides the macros' own nets, these included the
-APB logic, which global placement had drawn into the channels after the port
-buffers of the west pins.
+Pass 1 could be globally routed only with no reserve on Metal3 and Metal5, and
+detailed routing then stalled at 9,027 violations (Clock tree and routing of
+the trial netlist, sections 3 and 4). A count of the guides of the pass-1
+global route across vertical cut lines through the south coefficient channel
+showed where the tracks went. At x = 750 um, 225 guides ran on Metal3 and 177
+on Metal5 inside the 100.6 um channel, which has about 240 tracks on each
+layer, while Metal5 over the macros next to it carried at most 5. The channel
+held 1,416 cells, and 415 nets crossed its mouth. Besides the macros' own
+nets, these included the APB logic, which global placement had drawn into the
+channels after the port buffers of the west pins.
 
 2 Attempts
 ==========

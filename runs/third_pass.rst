@@ -9,14 +9,14 @@ Run record: read multiplexer, clock leaves, ECO
 1 Cause
 =======
 
-Pass 2 (second_pass.rst) routed cleanly, but its sign-off found four kinds
-of miss in the layout: setup -2.329 ns and 70 slew pins on the coefficient
-store's 256-to-32 read multiplexer, whose gates spanned both coefficient
-channels; a scan-chain end far west in a channel, 0.72 ns from the port
-registers' mean clock arrival; 617 ps of clock slew at typical on capture
-registers in the channels; and hold -0.027 ns on delay SRAM address pins. The
-ECO that repaired the routed block could not reroute, because the detailed
-router stopped on DRT-1010.
+Pass 2 routed cleanly, but its sign-off (Channels, west ports and the routed
+block, section 6) found four kinds of miss in the layout: setup -2.329 ns and
+70 slew pins on the coefficient store's 256-to-32 read multiplexer, whose
+gates spanned both coefficient channels; a scan-chain end far west in a
+channel, 0.72 ns from the port registers' mean clock arrival; 617 ps of clock
+slew at typical on capture registers in the channels; and hold -0.027 ns on
+delay SRAM address pins. The ECO that repaired the routed block could not
+reroute, because the detailed router stopped on DRT-1010.
 
 Pass 3 was built with ``make route``, ``make eco`` and ``make final`` from
 commits 75f1c65 to the one that records it, on 8 threads, in build folders

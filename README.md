@@ -20,7 +20,7 @@ stage control (brown), spare groups (black).
 
 Revision A0 is closed but **not signed off**: its verdict is SIGNOFF OPEN,
 with one open item that the block cannot meet. The closing run, pass-5 (run
-record of the closing run of revision A0, in runs/), is `make signoff` from a
+record Closing run of revision A0), is `make signoff` from a
 clean checkout in a build folder that started empty. It began at commit
 0176d27, and the checkout was brought to commit 2b96354 before its views
 stage. The commits between change no input of the layout stages, so `make`
@@ -44,9 +44,9 @@ load from a copy of its signal with room (commit d945a14), and A1 must be cut
 and signed off again with it. DRC of A1 found TM2.c alone, as in A0, and its verdict was SIGNOFF FAIL on drc and electrical, since the pending row of A1's TM2.c came after the run had started.
 
 The next table gives the requirements' targets against the measured figures.
-Runs are named as in runs/runs.rst. Figures of run pass-5 come from the
-build of commit 2b96354, and the RTL function figures from the RTL frozen at
-commit 75f1c65.
+Runs are named as in the Table of the CDFE implementation runs. Figures of run
+pass-5 come from the build of commit 2b96354, and the RTL function figures
+from the RTL frozen at commit 75f1c65.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
@@ -61,12 +61,12 @@ commit 75f1c65.
 | Static IR drop | 2% per rail | 0.086% (1.03 mV) at 104.8 mW, fed at every TopMetal1 supply pin | pass-5, `signoff` (`ir`) | met |
 | Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; insertion 2.479 ns (pix_clk) and 1.561 ns (apb_pclk) at slow, port-register skew 0.217 ns, clock-pin slew 81 ps at worst; every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow | pass-5, `signoff` (`clocks`), `make clock-report` | met |
 | Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | pass-5, `signoff` (`electrical`) | met |
-| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | runs/trial_netlist.rst section 6, commit bf6c940, scripts/cell_count.tcl | plan corrected, above the estimate |
+| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | First synthesis and placement of the full CDFE, section 6, commit bf6c940, scripts/cell_count.tcl | plan corrected, above the estimate |
 | Density | the kit's density rules, TopMetal2 left to the die | every filled layer a point or more inside its limits: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | pass-5, scripts/metal_fill.py | met but TM2.c (pending, tool row) |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | pass-5, scripts/scan_flush.sh | met |
 | Function | bench, coverage, mutants | 10 runs pass on the RTL and on both netlists; 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | pass-5, `signoff` | met |
 | Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row). 104.8 mW, 3.06 m of wire, 0 router violations (runs/signoff.csv). A1 not signed off: SIGNOFF FAIL on one fanout pin (9 against 8), fixed in the respin script and not yet cut again | pass-5, `signoff run --record` | open |
-| Metal-only respin A1 | changes in metal and via layers only | `make respin` on the pass-5 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, no net over the antenna ratio; sign-off `equiv` and `frozen` pass, setup +0.481 ns, hold +0.067 ns, 16 bench runs pass on the patched RTL; GDS XOR of A0 and A1: 13 of 44 layers differ, all metal, via or metal fill; one fanout pin over its limit | pass-5, run record section 8, `make gds-xor`, `signoff` | open |
+| Metal-only respin A1 | changes in metal and via layers only | `make respin` on the pass-5 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, no net over the antenna ratio; sign-off `equiv` and `frozen` pass, setup +0.481 ns, hold +0.067 ns, 16 bench runs pass on the patched RTL; GDS XOR of A0 and A1: 13 of 44 layers differ, all metal, via or metal fill; one fanout pin over its limit | pass-5, Closing run of revision A0, section 8, `make gds-xor`, `signoff` | open |
 
 Open items beyond the table:
 
@@ -77,17 +77,17 @@ Open items beyond the table:
 - The synthesized block is 48,436 cells without synthesis buffers, against
   the requirements' estimate of about 30,000, with the function whole. The
   specification's budget now carries the measured count by unit and the
-  reason for each unit over its first budget (runs/trial_netlist.rst,
-  section 6).
+  reason for each unit over its first budget (First synthesis and placement
+  of the full CDFE, section 6).
 - Decaps take the place of every fill cell that no Metal1 signal shape comes
   near (161,069 in pass-5), which lifts Activ from 35.14% to 39.89%. The decap
   trial on the pass-4 layout passed LVS and found TM2.c alone in DRC.
-- A1 must be cut again with the fanout change of the respin script and
-  signed off. doc/spare_map.rst is the map of pass-5 A0 and its first A1 cut
-  (35 cells used, 2.01% of the standard-cell area left).
+- A1 must be cut again with the fanout change of the respin script and signed
+  off. The CDFE spare cell map gives the spares of pass-5 A0 and its first A1
+  cut (35 cells used, 2.01% of the standard-cell area left).
 - The lanes are placed freely between the SRAM stacks rather than as ordered
   columns. Column fences were tried and cost 0.9 ns of slack and twice the
-  congestion estimate (runs/fences.rst).
+  congestion estimate (Lane column fences tried at placement, section 3).
 - The design is one flat level, so no flat-timing script is needed.
 
 ## RTL freeze
@@ -123,7 +123,7 @@ check-floorplan`).
 | `make check-floorplan`, `make check-final` | hold the placed database to the floorplan, spare and scan targets, and the final database to the spare share and reach over every placed cell |
 | `make a1`, `make a1-bench`, `make a1-synth` | the A1 RTL, bench and model as the patches in `eco/` applied to a copy in `build/a1`, its bench runs, and its synthesis |
 | `make respin`, `make a1-final`, `make a1-views`, `make a1-signoff` | revision A1 on the A0 final database (flow/respin.tcl), its fill and GDS, its hand-off views, and its checks and sign-off (`signoff/cdfe_a1.toml`) |
-| `make gds-xor`, `make spare-map` | the layer-by-layer XOR of the A0 and A1 GDS, and the spare-cell map doc/spare_map.rst |
+| `make gds-xor`, `make spare-map` | the layer-by-layer XOR of the A0 and A1 GDS, and the CDFE spare cell map in `doc/` |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
 
