@@ -533,7 +533,9 @@ foreach inst [$block getInsts] {
 }
 if {$link eq ""} { fail "no scan link on $flag_root near [$flag_register getName]" }
 set chain_source [[[$link findITerm SCD] getNet] getName]
-hook $flag_register SCE [[$link findITerm SCE] getNet]
+set scan_enable [roomy [[$link findITerm SCE] getNet] 1 $flag_x $flag_y]
+puts [format "Tap %-14s %s, %d loads, for 1 more" scan_enable [$scan_enable getName] [sinks $scan_enable]]
+hook $flag_register SCE $scan_enable
 hook $flag_register SCD [[$link findITerm SCD] getNet]
 hook $link SCD [net_of flag]
 puts [format "Scan: flag inserted ahead of %s (%.1f um), after the register driving %s" \
@@ -559,6 +561,16 @@ foreach entry $mapped {
 puts "Cells used: [llength $mapped]"
 puts "Nets changed: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts "  $name" }
+
+# Fanout of the changed nets
+# Antenna diodes are not loads for the limit, as in sign-off.
+dict for {name net} $touched {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+  }
+  if {$loads > $fanout_limit} { fail "changed net $name has $loads loads, more than $fanout_limit" }
+}
 
 # ------------------------------------------------------------------------------
 # Routing
