@@ -563,8 +563,11 @@ puts "Nets changed: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts "  $name" }
 
 # Fanout of the changed nets
-# Antenna diodes are not loads for the limit, as in sign-off.
+# The timer holds neither tie nets nor antenna diodes to the limit (A0 has
+# 85 spare tie nets over 8 loads), so neither is counted here.
 dict for {name net} $touched {
+  set source [driver $net]
+  if {$source ne "" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} continue
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
