@@ -475,18 +475,16 @@ revisions is the CDFE spare cell map, which scripts/spare_map.tcl generates
 from the A0 and A1 final databases. signoff/cdfe_a1.toml is the A1 sign-off
 configuration, with the limits of A0.
 
-A1 was cut from the final database of the closing run of A0, pass-5 (run
-record of the closing run of revision A0, section 8). It used 35 spare cells
-and changed 68 nets, detailed routing ended with 0 violations, and no net was
-over the antenna ratio. Its sign-off proved the A1 database equivalent to the
-patched RTL (``equiv``) and held its placement, base layers, clock tree, pins
-and outline to those of A0 (``frozen``), and the layer-by-layer XOR of the
-A0 and A1 GDS found differences on metal, via and metal-fill layers only.
-That sign-off also found one pin over the fanout limit, the status flags'
-reset buffer with 9 loads, so flow/respin.tcl now takes each new load from
-the nearest buffered copy of its signal with room. A1 has not yet been cut
-and signed off again with that change. ``make a1-views`` writes the A1
-views to ``build/a1/views/``.
+A1 is cut from the final database of the closing run of A0, pass-5
+(Revision A1 recut and release 1.0, section 3). It uses 35 spare cells and
+changes 68 nets, detailed routing ends with 0 violations, and no net is over
+the antenna ratio. Each new load is taken from the nearest buffered copy of
+its signal with room under the fanout limit, and the respin stops before
+routing when a changed net would exceed it. A first cut without that rule
+put the flag's reset on a buffer at 9 loads and failed the electrical check.
+The layer-by-layer XOR of the A0 and A1 GDS finds differences on 13 metal,
+via and metal-fill layers only, and TopMetal1 is identical. ``make a1-views``
+writes the A1 views to ``build/a1/views/``.
 
 7 Provided by chip integration
 ==============================
