@@ -58,7 +58,8 @@ as before, and to pass on the committed one.
 ``make a1-signoff`` ran with commit 895596f on the final database of run
 pass-5, in the build of that run, on 8 flow threads and 6 sign-off threads.
 The release run (section 5) and the release check of A0 (section 6) ran
-beside it, so its times are those of a loaded machine. The respin took 56
+beside it, so its times are those of a loaded machine, and its sign-off was
+stopped by the kernel's out-of-memory killer (section 4). The respin took 56
 minutes. It mapped the change onto the same 35 spares as the first cut, with
 the flag's reset and scan enable now taken from copies with room.
 
