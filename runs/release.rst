@@ -57,9 +57,9 @@ as before, and to pass on the committed one.
 
 ``make a1-signoff`` ran with commit 895596f on the final database of run
 pass-5, in the build of that run, on 8 flow threads and 6 sign-off threads.
-The release run (section 5) and the release check of A0 (section 6) ran
-beside it, so its times are those of a loaded machine, and its sign-off was
-stopped by the kernel's out-of-memory killer (section 4). The respin took 56
+A first release run and a release check of A0 ran beside it (section 4), so
+its times are those of a loaded machine, and its sign-off was stopped by the
+kernel's out-of-memory killer. The respin took 56
 minutes. It mapped the change onto the same 35 spares as the first cut, with
 the flag's reset and scan enable now taken from copies with room.
 
@@ -113,3 +113,53 @@ reset and scan enable on their new nets.
 ::
 
    SPARE MAP: 320 groups, 1778 cells, 20675.1 um2 (2.06% of 1005092.3 um2), 35 used in A1, 20197.9 um2 (2.01%) left
+
+4 Sign-off of the recut, and a release run cut short
+====================================================
+
+The recut's ``signoff run signoff/cdfe_a1.toml --record`` on 6 threads was
+stopped by the kernel's out-of-memory killer after 5,519 s. At that time the
+machine also ran a first release run (sign-off of A0 and respin of A1 in a
+clean clone) and ``signoff run signoff/cdfe.toml --release`` on the closing
+build, that is three sign-offs of about 8 GB each, a respin and their DRC
+decks on 47 GB. The checks that had finished had all passed, among them
+electrical (19 of 19 items, every fanout pin within its limit), frozen (11 of
+11), equiv (6 of 6), slack (39 of 39), bench (16 of 16), gatesim (24 of 24),
+lvs, routing, antenna, ir, power, sdc, crossings and placement. DRC had not
+finished. A second try with ``--release`` in place of ``--record``, started
+under a raised out-of-memory score, had passed frozen and grid when the
+machine was shut down.
+
+The first release run was a ``make signoff`` in a clean clone at commit
+60d413f, brought to commit 895596f before its A1 stages (the commits between
+change only flow/respin.tcl and documents). Its A0 stages gave the pass-5
+database again: the ECO rounds repaired the same 92 pins on 214 nets and 19
+nets in round 2, and the project's own checks passed (spares 2.33% placed and
+2.06% final, farthest cell 56.7 um, floorplan check, reset check, scan flush
+of all nine chains). Its A1 respin chose the same spares and taps as the
+recut of section 3. The machine was shut down at 12:10, when the A0 sign-off
+had passed lvs, constrained and sdc, and every build folder was lost with it.
+The release run was therefore made again on a new machine (section 5), and
+the sign-off of A1 comes from that run alone.
+
+5 The XOR on a bad input
+========================
+
+scripts/gds_move_cell.py writes a copy of a GDS with one cell instance of
+the top cell moved, here the first standard cell that is neither fill nor
+decap, a sg13g2_buf_16, moved 4.8 um east. ``scripts/gds_xor.py`` with the
+A0 GDS of the release run (section 6) as A0 and that copy as A1 failed on
+the cell's front-end layers, as it should, in 624 s on 3 threads:
+
+::
+
+   GDS MOVE: sg13g2_buf_16 from r0 *1 1941.12,400.68 to r0 *1 1945.92,400.68 in cdfe
+     1/0    Activ.drawing                 1177394.787    1177390.820       13.889  ...  no         FAIL
+     5/0    GatPoly.drawing                723910.810     723909.633       16.977  ...  no         FAIL
+     6/0    Cont.drawing                   167591.994     167591.931        5.570  ...  no         FAIL
+     8/0    Metal1.drawing                1231664.672    1231663.553       23.774  ...  yes        differs
+   GDS XOR FAIL: 5 of 44 layers differ outside the metal, via and fill layers: 1/0 Activ.drawing, 5/0 GatPoly.drawing, 6/0 Cont.drawing, 14/0 pSD.drawing, 31/0 NWell.drawing (624 s)
+
+The script's exit status was 1. The moved cell's Metal1 and pin shapes are
+reported as differing, which the script allows on a metal layer, and the
+front-end layers fail it.
