@@ -16,18 +16,18 @@ except ImportError:
     import klayout.db as db
 
 
+def fail(message):
+    print(f"GDS MOVE FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+# klayout -rd NAME=VALUE defines NAME as a global of the script.
 def setting(name, default=None):
-    value = globals().get(name)
-    if value is None:
-        for argument in sys.argv[1:]:
-            key, _, text = argument.partition("=")
-            if key == name:
-                value = text
-    if value is None:
-        if default is None:
-            sys.exit(f"GDS MOVE FAIL: no {name} given (-rd {name}=...)")
-        return default
-    return str(value)
+    if name in globals():
+        return str(globals()[name])
+    if default is None:
+        fail(f"no {name} given (-rd {name}=...)")
+    return default
 
 
 source = setting("input")
@@ -46,7 +46,7 @@ for instance in top.each_inst():
         chosen = instance
         break
 if chosen is None:
-    sys.exit("GDS MOVE FAIL: no matching instance in " + top.name)
+    fail("no matching instance in " + top.name)
 before = chosen.dcplx_trans
 chosen.transform(db.DCplxTrans(shift, 0.0))
 print(f"GDS MOVE: {chosen.cell.name} from {before} to {chosen.dcplx_trans} in {top.name}")
