@@ -475,8 +475,10 @@ revisions is the CDFE spare cell map, which scripts/spare_map.tcl generates
 from the A0 and A1 final databases. signoff/cdfe_a1.toml is the A1 sign-off
 configuration, with the limits of A0.
 
-A1 is cut from the final database of the closing run of A0, pass-5
-(Revision A1 recut and release 1.0, section 3). It uses 35 spare cells and
+In release 1.0, A1 is cut by ``make signoff`` from the A0 final database of
+the same run, run release-1.0, which is the database of the closing run of
+A0, pass-5, built again (Revision A1 recut and release 1.0, sections 3 and
+6). It uses 35 spare cells and
 changes 68 nets, detailed routing ends with 0 violations, and no net is over
 the antenna ratio. Each new load is taken from the nearest buffered copy of
 its signal with room under the fanout limit, and the respin stops before

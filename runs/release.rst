@@ -163,3 +163,132 @@ the cell's front-end layers, as it should, in 624 s on 3 threads:
 The script's exit status was 1. The moved cell's Metal1 and pin shapes are
 reported as differing, which the script allows on a metal layer, and the
 front-end layers fail it.
+
+6 Release run
+=============
+
+Run release-1.0 is ``make signoff FLOW_CORES=8 SIGNOFF_CORES=6`` in a clean
+clone of commit d375aa8, the release commit, with ``build/`` a link to an
+empty folder under /var/cache, on a new machine of 15 cores and 47 GB. It
+started at 12:15. The release checks of section 7 ran beside it from 15:01,
+so its later times are those of a loaded machine.
+
+.. table:: Stages of run release-1.0
+
+   ==========================================  ===========  ==================
+   Stage                                        Ended        Note
+   ==========================================  ===========  ==================
+   Synthesis, floorplan, placement              12:29
+   Clock tree, global route                     12:43        overflow 0
+   Detailed route                               13:37        0 violations
+   ECO rounds, antenna closure                  14:46        see below
+   Fill, final database and GDS                 15:00
+   Views, floorplan, final, reset, clock and    15:16        all PASS
+   scan checks
+   A0 sign-off (``--record``)                   17:43        SIGNOFF OPEN
+   A1 respin                                    16:26        35 spares, 68 nets
+   A1 fill, GDS, views, synthesis               16:53
+   A1 sign-off (``--record``)                   running     \-
+   GDS XOR, spare map                           running    \-
+   ==========================================  ===========  ==================
+
+The A0 stages gave the database of run pass-5 again. The ECO repaired the same
+pins in the same rounds, and the project's own checks, the clock report
+included, printed the figures of pass-5.
+
+::
+
+   Round 1: 92 pins over their limits on wires 1.3 times nominal, setup 0.688, hold -0.060
+   Round 1: nets rerouted by the ECO: 214
+   Round 2: 9 pins over their limits on wires 1.3 times nominal, setup 0.690, hold 0.065
+   Round 2: nets rerouted by the ECO: 19
+   Round 3: 0 pins over their limits on wires 1.3 times nominal, setup 0.690, hold 0.080
+   FLOORPLAN CHECK PASS: /work/release/build/flow/placed.odb
+   FLOORPLAN CHECK PASS: /work/release/build/flow/final.odb
+   PASS  spare area             20675 um2, 2.06% of 1005092 um2 of standard cells with the spares, 2% o[r more]
+   PASS  spare reach            every one of 64775 placed cells within 60 um, farthest 56.7 um
+   PASS  scan chains            lengths 743 743 743 743 744 740 745 737 258, 0 flops on no chain
+   RESET CHECK PASS
+   CLOCK REPORT PASS: 85 spare flops, each on an ungated leaf of at most 8 sinks
+   SCAN FLUSH PASS
+
+The A0 sign-off passed 28 checks and left DRC open on TM2.c alone, under its
+'tool:' row, in 8,822 s. Its figures equal those of pass-5 in every digit
+that runs/signoff.csv holds, so the record left that file unchanged.
+
+::
+
+   OPEN  drc          3 of 4 items passed, 8822 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1946.70, 389.34) in cdfe [open: tool: ...]
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cdfe (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures of revision A0, run release-1.0
+
+   ==============================  ===========================================
+   Figure                          Value
+   ==============================  ===========================================
+   Setup, func, slow               +0.480 ns (0.47962)
+   Hold, fast                      +0.070 ns (0.070085)
+   Power, workload                 104.8 mW
+   Static IR drop                  0.086% of VDD (1.03 mV), 0.071% of VSS
+   Wire                            3.06 m, 0 router violations
+   Standard cells, final           1,005,092 um2, 64,775 placed cells
+   pix_clk insertion, slow         2.479 ns mean
+   apb_pclk insertion, slow        1.561 ns mean
+   Clock skew, pix_clk, slow       0.621 ns over every register
+   Port registers, skew            0.217 ns (pix_clk), 0.178 ns (apb_pclk)
+   Clock-pin slew, typical         81 ps at worst
+   Synthesized cells               50,723, synthesis buffers included
+   ==============================  ===========================================
+
+The A1 sign-off of this run had not ended when this record was committed.
+
+7 Release checks
+================
+
+``signoff run signoff/cdfe.toml --release -j 4 --out
+build/signoff/release_cdfe`` ran in the release run's checkout from 15:01,
+once the A0 GDS was written, and ``signoff run signoff/cdfe_a1.toml
+--release -j 4 --out build/signoff/release_cdfe_a1`` from 16:55, once the
+A1 views were written. Each ran under a raised out-of-memory score, so that
+the kernel would stop it before the sign-offs of ``make signoff``. At a
+release nothing may stay open, so the TM2.c row of signoff/pending counts
+as a failure.
+
+Revision A0 failed on DRC alone, on TM2.c, and passed 29 checks, among them
+``record``, which found the run's 22 figures within 2% of runs/signoff.csv.
+Its DRC ran the kit's main deck with density, and not the extra rules, which
+the tool leaves out of a release over 10,000 cells.
+
+::
+
+   FAIL  drc          3 of 4 items passed, 5963 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1946.70, 389.34) in cdfe [open: tool: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL cdfe (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+The release check of A1 had not ended when this record was committed.
+
+8 Before and after
+==================
+
+The next table compares the first cut of A1 on the pass-5 database (Closing
+run of revision A0, section 8) with the recut of this run.
+
+The recut column waits for the A1 sign-off of this run.
+
+9 Not checked
+=============
+
+- The TopMetal2 density rule stays open in both revisions, because the block
+  leaves TopMetal2 to the die. It was tried again with signoff 1.6d in this
+  run and failed as before. The fill script's densities and the empty
+  TopMetal2 stand in for it, so neither revision is SIGNOFF PASS, and both
+  release checks fail on it.
+- The recut on the closing build (section 3) was not signed off there, since
+  its sign-off was stopped by the out-of-memory killer; its database was the
+  same cut as the release run's A1, whose sign-off stands for it.
+- The release checks and the XOR of section 6 ran beside ``make signoff``, so
+  their times and those of the A1 sign-off are those of a loaded machine.

@@ -167,3 +167,23 @@ reached does not give.
      - 0
      - 888,178
      - Closing run of revision A0. A1 on 35 spares of the pass-5 database, metal-only, with one fanout pin over its limit.
+   * - pass-5 A1 recut
+     - 895596f
+     - respin, GDS, XOR
+     - +0.690
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 888,178
+     - Revision A1 recut and release 1.0. A1 cut again on the pass-5 database with each new load on a copy with room; its sign-off was stopped by the out-of-memory killer.
+   * - release-1.0
+     - d375aa8
+     - GDS, ECO rounds, antenna closure, sign-off
+     - +0.690
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 888,178
+     - Revision A1 recut and release 1.0. A0 from a clean checkout of the release commit, the database of pass-5 again; SIGNOFF OPEN on TM2.c.
