@@ -183,13 +183,12 @@ so its later times are those of a loaded machine.
    Detailed route                               13:37        0 violations
    ECO rounds, antenna closure                  14:46        see below
    Fill, final database and GDS                 15:00
-   Views, floorplan, final, reset, clock and    15:16        all PASS
-   scan checks
+   Views and the project's own checks           15:16        all PASS
    A0 sign-off (``--record``)                   17:43        SIGNOFF OPEN
    A1 respin                                    16:26        35 spares, 68 nets
    A1 fill, GDS, views, synthesis               16:53
-   A1 sign-off (``--record``)                   running     \-
-   GDS XOR, spare map                           running    \-
+   A1 sign-off (``--record``)                   18:50        SIGNOFF OPEN
+   GDS XOR, spare map                           18:54        both PASS
    ==========================================  ===========  ==================
 
 The A0 stages gave the database of run pass-5 again. The ECO repaired the same
@@ -242,7 +241,72 @@ that runs/signoff.csv holds, so the record left that file unchanged.
    Synthesized cells               50,723, synthesis buffers included
    ==============================  ===========================================
 
-The A1 sign-off of this run had not ended when this record was committed.
+The A1 stages cut the same A1 as the recut of section 3: the respin chose
+the same 35 spares and taps, changed the same 68 nets and routed them to 0
+violations, with no net over the antenna ratio. The A1 fill gave the A0
+densities within 0.01 point, and the reset check and the scan flush passed,
+with chain 5 one flop longer (741), which holds the new flag.
+
+::
+
+   Tap status_reset   net12866, 7 loads, for 1 more
+   Tap scan_enable    net15558, 5 loads, for 1 more
+   Cells used: 35
+   Nets changed: 68
+   [INFO DRT-0199]   Number of violations = 0.
+   Antenna round 1: 0 nets violate
+   A1: setup WNS 0.690 ns TNS 0.000 ns, hold WNS 0.079 ns, violations slew 0 capacitance 0 fanout 10
+   chain 5  length  741  PASS
+   SCAN FLUSH PASS
+
+``make a1-signoff`` (``signoff run signoff/cdfe_a1.toml -j 6 --record``)
+passed 29 checks and left DRC open on TM2.c alone, under A1's own 'tool:'
+row, in 6,971 s. It proved A1 equivalent to the patched RTL (``equiv``, 6 of
+6), found placement, base layers, clock tree, pins, pin order, outline, ports,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged from A0 (``frozen``, 11
+of 11, with no cell added, removed, resized or moved), and found every pin
+within its slew, capacitance and fanout limits (``electrical``, 19 of 19).
+The bench ran 16 of 16 on the patched RTL and gatesim 24 of 24 on both
+netlists.
+
+::
+
+   PASS  bench        16 of 16 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 312 s
+   PASS  frozen       11 of 11 items passed, 602 s
+   PASS  electrical   19 of 19 items passed, 608 s
+   PASS  slack        39 of 39 items passed, 613 s
+   PASS  gatesim      24 of 24 items passed, 5263 s
+   OPEN  drc          3 of 4 items passed, 6971 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1946.70, 389.34) in cdfe [open: tool: ...]
+   SIGNOFF OPEN cdfe_a1 (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+.. table:: Sign-off figures of revision A1, run release-1.0
+
+   ==============================  ===========================================
+   Figure                          Value
+   ==============================  ===========================================
+   Setup, func, slow               +0.479 ns (0.479013)
+   Hold, fast                      +0.067 ns (0.066785)
+   Power, workload                 104.8 mW
+   Static IR drop                  0.086% of VDD (1.03 mV), 0.071% of VSS
+   Wire                            3.06 m (3,063,136 um)
+   Synthesized cells               50,691, synthesis buffers included
+   Cells added, removed, resized,  0, 0, 0, 0
+   moved
+   ==============================  ===========================================
+
+The record wrote A1's figures to runs/signoff.csv, where setup, hold and wire
+length changed in their last digits from the first cut's.
+
+``make gds-xor`` then passed on 8 threads in 220 s, with the differing areas
+of the recut in section 3, and ``make spare-map`` wrote the CDFE spare cell
+map again, unchanged.
+
+::
+
+   GDS XOR PASS: 44 layers compared, 13 differ, all on metal, via and fill layers
+   SPARE MAP: 320 groups, 1778 cells, 20675.1 um2 (2.06% of 1005092.3 um2), 35 used in A1, 20197.9 um2 (2.01%) left
 
 7 Release checks
 ================
@@ -269,7 +333,21 @@ the tool leaves out of a release over 10,000 cells.
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF FAIL cdfe (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
 
-The release check of A1 had not ended when this record was committed.
+Revision A1 failed on the same TM2.c marker alone and passed 30 checks, the
+A1 cell goals, ``frozen`` (11 of 11 items, each with 0 changes) and
+``record`` (22 of 22 figures within 2% of the first cut's A1 row in
+runs/signoff.csv) among them.
+
+::
+
+   PASS  frozen       11 of 11 items passed, 744 s
+   PASS  electrical   19 of 19 items passed, 507 s
+   FAIL  drc          3 of 4 items passed, 5732 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1946.70, 389.34) in cdfe [open: tool: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL cdfe_a1 (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
 
 8 Before and after
 ==================
@@ -277,7 +355,26 @@ The release check of A1 had not ended when this record was committed.
 The next table compares the first cut of A1 on the pass-5 database (Closing
 run of revision A0, section 8) with the recut of this run.
 
-The recut column waits for the A1 sign-off of this run.
+.. table:: First cut and recut of A1
+
+   ========================================  ========================  ========================
+   Figure                                    First cut (pass-5 A1)     Recut (release-1.0 A1)
+   ========================================  ========================  ========================
+   Respin commit                             2b96354                   d375aa8 (respin.tcl of
+                                                                       895596f)
+   Spares used, nets changed                 35, 68                    35, 68
+   Flag's reset taken from                   place12865/X, 8 to 9      net12866, 7 to 8 loads
+                                             loads
+   Flag's scan enable taken from             net15549, 8 to 9 loads    net15558, 5 to 6 loads
+   Fanout over the limit, OpenROAD's count   12 (A0: 10)               10 (A0: 10)
+   with diodes
+   Electrical, sign-off                      FAIL, 13 of 19 items      PASS, 19 of 19 items
+   Frozen, sign-off                          10 of 10 items            11 of 11 items
+   Setup, slow                               +0.481 ns                 +0.479 ns
+   Hold, fast                                +0.067 ns                 +0.067 ns
+   Layers that differ in the XOR             13 of 44                  13 of 44, the same
+   Sign-off verdict                          FAIL, 28 passed           OPEN, 29 passed
+   ========================================  ========================  ========================
 
 9 Not checked
 =============

@@ -187,3 +187,13 @@ reached does not give.
      - 0
      - 888,178
      - Revision A1 recut and release 1.0. A0 from a clean checkout of the release commit, the database of pass-5 again; SIGNOFF OPEN on TM2.c.
+   * - release-1.0 A1
+     - d375aa8
+     - respin, GDS, sign-off, XOR
+     - +0.690
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 888,178
+     - Revision A1 recut and release 1.0. A1 in the same make signoff, from the release run's A0; SIGNOFF OPEN on TM2.c, GDS XOR PASS.

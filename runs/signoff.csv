@@ -30,12 +30,12 @@ cdfe_a1,core_area_um2,2.95736e+06
 cdfe_a1,die_area_um2,3.03171e+06
 cdfe_a1,excepted_endpoints,2480
 cdfe_a1,exceptions,10
-cdfe_a1,hold_slack_ns,0.066783
+cdfe_a1,hold_slack_ns,0.066785
 cdfe_a1,latency_spread_cycles,0
 cdfe_a1,max_delays_ns,47.142
 cdfe_a1,period_ns,7.142
 cdfe_a1,power_mw,104.767
-cdfe_a1,setup_slack_ns,0.48045
+cdfe_a1,setup_slack_ns,0.479013
 cdfe_a1,synth_cells,50691
 cdfe_a1,timed_endpoints,28944
-cdfe_a1,wire_length_um,3.0631e+06
+cdfe_a1,wire_length_um,3.06314e+06

@@ -10,81 +10,74 @@ built with OpenROAD-flow-scripts.
 
 ![Routed CDFE, coloured by unit](doc/images/cdfe_routed.png)
 
-Routed layout of run pass-5, the closing run of revision A0: coefficient SRAMs at the west
-end and delay SRAMs at the east end (grey), each pair facing a 142 um channel,
-lanes 0 to 7 (oranges, pinks, olives and cyans), estimator (red), coefficient
-store (blue), delay store (green), APB and pixel control (purple), capture and
-stage control (brown), spare groups (black).
+Routed layout of run pass-5, the closing run of revision A0, which the release
+run built again to the same figures: coefficient SRAMs at the west end and
+delay SRAMs at the east end (grey), each pair facing a 142 um channel, lanes
+0 to 7 (oranges, pinks, olives and cyans), estimator (red), coefficient store
+(blue), delay store (green), APB and pixel control (purple), capture and stage
+control (brown), spare groups (black).
 
 ## Status
 
-Revision A0 is closed but **not signed off**: its verdict is SIGNOFF OPEN,
-with one open item that the block cannot meet. The closing run, pass-5 (run
-record Closing run of revision A0), is `make signoff` from a
-clean checkout in a build folder that started empty. It began at commit
-0176d27, and the checkout was brought to commit 2b96354 before its views
-stage. The commits between change no input of the layout stages, so `make`
-at 2b96354 rebuilds the same A0 database, GDS and views, which are the start
-of revision A1. Its sign-off passed 28 checks, the lock included, and left
-DRC open on the kit's TopMetal2 density rule alone (TM2.c, at least 25% on
-the block). TopMetal2 belongs to the die, so the block leaves it empty, and
-signoff/pending lists the rule as a fault of the check for such a block
-('tool:'). In its place stand the fill script's densities of the final GDS,
-every layer a point or more inside its limits (Activ 39.89%, Metal3 37.38%
-the lowest), and an empty TopMetal2.
+Release 1.0 is commit d375aa8. Its release run, release-1.0 (run record
+Revision A1 recut and release 1.0, section 6), is one `make signoff
+FLOW_CORES=8 SIGNOFF_CORES=6` from a clean clone of that commit in a build
+folder that started empty. It built revision A0 from the RTL, cut revision A1
+from the A0 final database, signed off both, and ran the project's own checks,
+the GDS XOR and the spare map.
 
-Revision A1 has been cut from the pass-5 database (`make respin`,
-`make a1-final`, `make a1-views`) and is **not signed off**. Its sign-off
-proved it equivalent to the patched RTL and metal-only against A0 (`equiv`,
-`frozen`), and the layer-by-layer XOR of the A0 and A1 GDS passed with only
-metal, via and metal-fill layers differing. It failed the electrical check
-on one pin, the status flags' reset buffer at 9 loads against 8, because the
-new flag took its reset from that net. flow/respin.tcl now takes each new
-load from a copy of its signal with room (commit d945a14), and A1 must be cut
-and signed off again with it. DRC of A1 found TM2.c alone, as in A0, and its verdict was SIGNOFF FAIL on drc and electrical, since the pending row of A1's TM2.c came after the run had started.
+- Revision A0 is **not signed off**: SIGNOFF OPEN, 28 checks passed, the lock included, and DRC open on TM2.c alone. The database is that of the closing run of A0, pass-5, built again to the same figures.
+- Revision A1 is **not signed off**: SIGNOFF OPEN, 29 checks passed, and DRC open on TM2.c alone. `equiv` proves it against the patched RTL, `frozen` and the cell goals find no cell added, removed, resized or moved, and every pin is within its electrical limits.
+- The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill; every front-end layer and TopMetal1 are identical. The script fails on a copy of the A0 GDS with one cell moved.
+- `signoff run --release`, the release bars with nothing open: SIGNOFF FAIL for both, on TM2.c alone (A0 29 checks passed, A1 30), since a release allows no open item. Its `record` check found each revision's figures within 2% of runs/signoff.csv.
 
-The next table gives the requirements' targets against the measured figures.
-Runs are named as in the Table of the CDFE implementation runs. Figures of run
-pass-5 come from the build of commit 2b96354, and the RTL function figures
-from the RTL frozen at commit 75f1c65.
+The one item open in both revisions is the kit's TopMetal2 density rule
+(TM2.c, at least 25% on the block). TopMetal2 belongs to the die, so the
+block leaves it empty, and signoff/pending lists the rule as a fault of the
+check for such a block ('tool:'). In its place stand the fill script's
+densities of the final GDS, every layer a point or more inside its limits
+(Activ 39.89%, Metal3 the lowest at 37.38% in A0 and 37.37% in A1), and an
+empty TopMetal2.
 
-| Target | Requirement | Measured | Source | State |
-|---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.480 ns (func, slow) | pass-5, `signoff` (`slack`) | met |
-| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns (fast) | pass-5, `signoff` (`slack`) | met |
-| Throughput | 264 cycles per exposure row, sustained | 264 | bench run `workload` | met |
-| Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | all bench runs | met |
-| Outline | 5:1 strip | 3,893.40 x 778.68 um, 3,031,713 um2, the locked outline | pass-5, `signoff` (`lock`, `goals`) | met |
-| Starting utilization, spares included | 52% | 52.2% in the locked die, with the spares sized for the final area | pass-5, `make check-floorplan` | met |
-| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.06% of the final standard-cell area (2.33% at placement), every one of 64,775 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | pass-5, `make check-final` | met on the final database |
-| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | pass-5 | met (sign-off `routing` and `antenna` pass) |
-| Static IR drop | 2% per rail | 0.086% (1.03 mV) at 104.8 mW, fed at every TopMetal1 supply pin | pass-5, `signoff` (`ir`) | met |
-| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; insertion 2.479 ns (pix_clk) and 1.561 ns (apb_pclk) at slow, port-register skew 0.217 ns, clock-pin slew 81 ps at worst; every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow | pass-5, `signoff` (`clocks`), `make clock-report` | met |
-| Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | pass-5, `signoff` (`electrical`) | met |
-| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | First synthesis and placement of the full CDFE, section 6, commit bf6c940, scripts/cell_count.tcl | plan corrected, above the estimate |
-| Density | the kit's density rules, TopMetal2 left to the die | every filled layer a point or more inside its limits: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | pass-5, scripts/metal_fill.py | met but TM2.c (pending, tool row) |
-| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | pass-5, scripts/scan_flush.sh | met |
-| Function | bench, coverage, mutants | 10 runs pass on the RTL and on both netlists; 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | pass-5, `signoff` | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | A0 not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row). 104.8 mW, 3.06 m of wire, 0 router violations (runs/signoff.csv). A1 not signed off: SIGNOFF FAIL on one fanout pin (9 against 8), fixed in the respin script and not yet cut again | pass-5, `signoff run --record` | open |
-| Metal-only respin A1 | changes in metal and via layers only | `make respin` on the pass-5 database: the A1 logic on 35 spares, 68 nets rewired, detailed routing to 0 violations, no net over the antenna ratio; sign-off `equiv` and `frozen` pass, setup +0.481 ns, hold +0.067 ns, 16 bench runs pass on the patched RTL; GDS XOR of A0 and A1: 13 of 44 layers differ, all metal, via or metal fill; one fanout pin over its limit | pass-5, Closing run of revision A0, section 8, `make gds-xor`, `signoff` | open |
+The next table gives the requirements' targets against the measured figures
+of both revisions. Runs are named as in the Table of the CDFE implementation
+runs. Figures come from run release-1.0 (commit d375aa8) unless another
+source is named; the RTL function figures are those of the RTL frozen at
+commit 75f1c65, and A1's of its patched copy.
+
+| Target | Requirement | A0 | A1 | Source | State |
+|---|---|---|---|---|---|
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.480 ns (func, slow) | met in both modes at every corner, worst +0.479 ns | `signoff` (`slack`) | met |
+| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns (fast) | met in both modes at every corner, worst +0.067 ns | `signoff` (`slack`) | met |
+| Throughput | 264 cycles per exposure row, sustained | 264 | 264 | bench run `workload` (`bench`, `gatesim`) | met |
+| Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | 20 on every beat of every run | all bench runs | met |
+| Outline | 5:1 strip | 3,893.40 x 778.68 um, 3,031,713 um2, the locked outline | the A0 outline (`frozen`) | `signoff` (`lock`, `goals`, `frozen`) | met |
+| Starting utilization, spares included | 52% | 52.2% in the locked die, with the spares sized for the final area | as A0, no cell added | `make check-floorplan` | met |
+| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.06% of the final standard-cell area (2.33% at placement), every one of 64,775 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | 35 spare cells used, 20,198 um2 (2.01%) left (A1 need not meet the reserve) | `make check-final`, `make spare-map` | met |
+| Metal-only respin | no cell added, removed, resized or moved; only metal and via layers change | \- | cells added, removed, resized and moved 0; placement, base layers, clock tree, pins, outline and ports as A0; the XOR finds 13 of 44 layers differing, all metal, via or metal fill | `signoff` (`frozen`, `goals`), `make gds-xor` | met |
+| Equivalence | the layout against its RTL | the A0 RTL | the patched A1 RTL | `signoff` (`equiv`) | met |
+| Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | as A0 | `signoff` (`routing`, `grid`) | met |
+| Static IR drop | 2% per rail | 0.086% (1.03 mV) at 104.8 mW, fed at every TopMetal1 supply pin | 0.086% (1.03 mV) at 104.8 mW | `signoff` (`ir`, `power`) | met |
+| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; insertion 2.479 ns (pix_clk) and 1.561 ns (apb_pclk) at slow, port-register skew 0.217 ns, clock-pin slew 81 ps at worst; every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow | passes (16 of 16 items), the tree of A0; the new flag on the ungated leaf clknet_leaf_12_pix_clk_regs, 8 sinks with it | `signoff` (`clocks`), `make clock-report` | met |
+| Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | every pin within its limits at every corner, in both modes (the first cut had one fanout pin at 9 against 8) | `signoff` (`electrical`) | met |
+| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | as A0, on spares | First synthesis and placement of the full CDFE, section 6, scripts/cell_count.tcl | above the estimate |
+| Density | the kit's density rules, TopMetal2 left to the die | every filled layer a point or more inside its limits: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | scripts/metal_fill.py, `signoff` (`drc`) | met but TM2.c (pending, tool row) |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | scripts/scan_flush.sh | met |
+| Function | bench, coverage, mutants | `bench` 14 of 14 items on the RTL, `gatesim` 20 of 20 on both netlists; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 (RTL frozen at 75f1c65) | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24, `coverage` 3 of 3 and `mutants` 2 of 2 items pass | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
+| Sign-off | SIGNOFF PASS for A0 and A1 | not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row); `--release` SIGNOFF FAIL on TM2.c alone, 29 passed; 104.8 mW, 3.06 m of wire, 0 router violations | not signed off: SIGNOFF OPEN, 29 checks passed, drc open on TM2.c alone (pending, tool row); `--release` SIGNOFF FAIL on TM2.c alone, 30 passed | `signoff run --record`, `--release` | open on TM2.c |
 
 Open items beyond the table:
 
 - TopMetal2 belongs to the die, so the block leaves it empty, and the kit's
   TM2.c density rule fails on the block alone. It stands in signoff/pending
-  as a fault of the check ('tool:'), and A0 is therefore not SIGNOFF PASS.
-  Pass 3, with TopMetal2 filled, passed every density rule.
+  as a fault of the check ('tool:') for both revisions, so neither is SIGNOFF
+  PASS, and `signoff run --release` fails on it. Pass 3, with TopMetal2
+  filled, passed every density rule.
 - The synthesized block is 48,436 cells without synthesis buffers, against
-  the requirements' estimate of about 30,000, with the function whole. The
-  specification's budget now carries the measured count by unit and the
-  reason for each unit over its first budget (First synthesis and placement
-  of the full CDFE, section 6).
-- Decaps take the place of every fill cell that no Metal1 signal shape comes
-  near (161,069 in pass-5), which lifts Activ from 35.14% to 39.89%. The decap
-  trial on the pass-4 layout passed LVS and found TM2.c alone in DRC.
-- A1 must be cut again with the fanout change of the respin script and signed
-  off. The CDFE spare cell map gives the spares of pass-5 A0 and its first A1
-  cut (35 cells used, 2.01% of the standard-cell area left).
+  the requirements' estimate of about 30,000, with the function whole, at gain
+  width 10, the width nearest the estimate. The specification's budget
+  carries the measured count by unit and the reason for each unit over its
+  first budget (First synthesis and placement of the full CDFE, section 6).
 - The lanes are placed freely between the SRAM stacks rather than as ordered
   columns. Column fences were tried and cost 0.9 ns of slack and twice the
   congestion estimate (Lane column fences tried at placement, section 3).
@@ -119,7 +112,7 @@ check-floorplan`).
 | `make eco` | slew, capacitance, setup and hold repair on the routed block's extracted wires, in rounds until no miss is left, and the reroute of what changed |
 | `make antenna` | antenna repair on the detailed wires after the ECO, diodes first and then a change of layer, until no net is over the ratio; `make final` reads its database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, the SDC of each mode and the pin table |
-| `make signoff` | rebuilds both revisions and their views, runs the project's own checks, the whole `signoff run --record` of A0 and then of A1 (`make a1-signoff`), the GDS XOR and the spare map |
+| `make signoff` | rebuilds both revisions and their views, runs the project's own checks, the whole `signoff run --record` of A0 and, beside it, the A1 respin and sign-off (`make a1-signoff`), then the GDS XOR and the spare map |
 | `make check-floorplan`, `make check-final` | hold the placed database to the floorplan, spare and scan targets, and the final database to the spare share and reach over every placed cell |
 | `make a1`, `make a1-bench`, `make a1-synth` | the A1 RTL, bench and model as the patches in `eco/` applied to a copy in `build/a1`, its bench runs, and its synthesis |
 | `make respin`, `make a1-final`, `make a1-views`, `make a1-signoff` | revision A1 on the A0 final database (flow/respin.tcl), its fill and GDS, its hand-off views, and its checks and sign-off (`signoff/cdfe_a1.toml`) |
