@@ -487,8 +487,9 @@ put the flag's reset on a buffer at 9 loads and failed the electrical check.
 The layer-by-layer XOR of the A0 and A1 GDS finds differences on 13 metal,
 via and metal-fill layers only, and TopMetal1 is identical. ``make a1-views``
 writes the A1 views to ``build/a1/views/``. The sign-off of that run left
-both revisions SIGNOFF OPEN on the kit's TopMetal2 density rule alone, which
-the die meets, and every other check passed.
+both revisions SIGNOFF OPEN on the kit's TopMetal2 density rule alone, since
+TopMetal2 belongs to the die and the block leaves it empty, and every other
+check passed.
 
 7 Provided by chip integration
 ==============================
