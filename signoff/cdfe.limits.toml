@@ -87,8 +87,10 @@ top_supply_layer = "TopMetal1"
 [limits]
 ir_drop_pct = 2
 
-[decks]
-density = true
+# No [decks] density: the kit's density rules hold a whole filled chip, and
+# one of them sets a floor on TopMetal2, which belongs to the die and stays
+# empty in this block. The block fills its own layers, and the project's fill
+# check holds each of them inside the kit's density limits.
 
 # ------------------------------------------------------------------------------
 # Throughput and latency
