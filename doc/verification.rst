@@ -38,7 +38,7 @@ CDFE design review (section 1) that they cover.
      - each reset alone in mid-traffic; accesses in reset and on the first cycle after it; the reload of the committed set; short pixel reset pulses
      - R6
    * - handshake
-     - APB resets while a coefficient write waits; a stopped pix_clk; timeouts in exactly the 128th cycle; BLOCKED and its release
+     - APB resets while a coefficient write waits; requests cut after one pix_clk edge, at a row's end and in blanking; a stopped pix_clk; timeouts in exactly the 128th cycle; BLOCKED and its release
      - R5, R16
    * - config
      - reset values, masks, undefined addresses; a commit while one is pending; a ratio change across overlapping frames
@@ -128,6 +128,46 @@ nothing at the ports, for the reasons in the next table.
    * - knee comparison with a signed one-bit constant
      - at a difference of 0 both forms give weight 0
 
+The five survivors of the default draw in run release-1.0 are the same in
+both revisions. They are given in the next table with what each one changes
+inside the block.
+
+.. table:: Survivors of run release-1.0
+
+   ======  ===================================================  ==================================================
+   Number  Mutant                                               Effect inside the block
+   ======  ===================================================  ==================================================
+   14      ``u_pix_ctrl.access_cancel`` stuck at 0 as the        a cancelled access spends one more cycle in the
+           condition of the return to idle in the execute step  coefficient or reply step, with no valid bit, clear
+                                                                strobe or acknowledge raised
+   90      ``enable & ~write`` stuck at 1 in one delay SRAM      ``A_REN`` of that macro stays high, also with
+           wrapper                                              ``A_MEN`` low and in write cycles
+   92      ``u_coef_store.prefetch_captured`` stuck at 1         the lane coefficient registers are clocked on
+                                                                every edge, also in blanking
+   107     ``setup & is_pix_access`` stuck at 1 in               the held APB command is clocked on every edge
+           ``u_apb.access_load``                                while no request is up
+   109     ``u_delay_store.read_active`` stuck at 1 in its       the delay banks are read on every edge, also with
+           own update                                           no short row
+   ======  ===================================================  ==================================================
+
+Four of them are faults of power alone, a wasted SRAM read or a register
+group clocked for nothing. They show only at the macros' enable pins and at
+the clock gates' enables, and sign-off does not let the bench reach inside
+the design, so no bench case can see them. An assertion on those enables in
+the RTL would catch them. The RTL has been frozen since before the routed
+database and the A1 patches were made, so none was added, and the four stay
+listed as survivors. Mutant 14 only delays the return to idle by one cycle.
+The APB side cannot raise a new request in that cycle, and the flush request
+that the cancel starts comes after it, so no port can show it.
+
+The handshake run cuts a coefficient write's request right after one
+``pix_clk`` edge has sampled it, at a row's end and in blanking. The pixel
+side then sees the request for one cycle and its fall in the next, before
+any SRAM edge of the write, so the write must never be performed
+(specification, section 9.3). An RTL copy in which the execute step ignores
+the cancel altogether fails both cases in Verilator. Mutant 14 passes them,
+because its cancel still reaches the valid bit.
+
 4 Coverage
 ==========
 
@@ -165,14 +205,17 @@ shift timing, which static timing covers in the ``shift`` mode.
 7 Gate-level runs
 =================
 
-Sign-off runs the bench on the synthesized and on the final netlist, each
-from seeded and all-ones register states. In run pass-2 every run passed on
-both netlists but ``config``, which read ROW_NOISE as 0x30A (synthesized) and
-0x231 (final) after reset where the register map gives 0. The estimator's
-mean register had no reset, and the RTL bench starts every register at 0, so
-only the gate-level runs could see it. The register now resets (commit
-03c934d), and the RTL runs, coverage and mutants pass with it. The gate-level
-runs of the new netlist are still to be made.
+Sign-off repeats each bench run on the synthesized and on the final netlist,
+each from three seeded register states and from all ones. Each gate-level run
+is named by its test and start state (seed1, seed2, seed3 or ones), as in
+``run.test=banks.ones``. In run pass-2 every run passed on both netlists but
+``config``, which read ROW_NOISE as 0x30A (synthesized) and 0x231 (final)
+after reset where the register map gives 0. The estimator's mean register had
+no reset, and the RTL bench starts every register at 0, so only the
+gate-level runs could see it. The register now resets (commit 03c934d), and
+the RTL runs, coverage and mutants pass with it. In run release-1.0 the ten
+runs passed on both netlists of A0 from all four start states (``gatesim``,
+20 of 20 items, Revision A1 recut and release 1.0, section 6).
 
 The four-state reset check (section 5) watches the outputs without reading
 any register, and ROW_NOISE leaves the block only through a PRDATA read, so it
@@ -233,6 +276,82 @@ with one fault each were also run, with the outcomes in the next table.
 
 ``signoff run --only coverage,mutants`` on the copy reaches 99.0% of the
 lines and 98.1% of the branches, and catches 29 of 30 mutants and 16 of 20 in
-control logic. The five survivors are of the kinds in section 3. The
-gate-level runs of A1 and every layout check of signoff/cdfe_a1.toml have not
-been run, since the A1 layout does not exist yet.
+control logic. The five survivors are of the kinds in section 3. In run
+release-1.0 the twelve runs passed on both A1 netlists from all four start
+states (``gatesim``, 24 of 24 items), and the A1 sign-off passed every check
+but DRC, which was open on the kit's TopMetal2 density rule alone (Revision
+A1 recut and release 1.0, section 6).
+
+9 Equivalence
+=============
+
+Sign-off compares the final netlist of each revision in two checks, both in
+the functional mode (``scan_en`` and ``test_mode`` at 0) and without the scan
+outputs. ``equiv`` compares it with the synthesized netlist, and ``rtl`` with
+the RTL, which for A1 is the patched RTL. ``equiv`` proves every compare
+point in both revisions. ``rtl`` proves every output, every register's clock,
+edge, reset and set, every macro input and the next state of every register
+but a few bits of three estimator sums. Those bits rest on 64 random runs of
+20,000 cycles, which found no difference. The figures of run release-1.0 are
+given in the next table.
+
+.. table:: Equivalence in run release-1.0
+
+   ========  =================  ============================================  ==========================
+   Revision  Check              Proved                                        On random cycles only
+   ========  =================  ============================================  ==========================
+   A0        ``equiv``          167 outputs, 6,196 registers, 2,000 macro      none
+                                inputs
+   A0        ``rtl``            20,752 of 20,769 compare points               17 register bits
+   A1        ``equiv``          167 outputs, 6,197 registers, 2,000 macro      none
+                                inputs
+   A1        ``rtl``            20,756 of 20,772 compare points               16 register bits
+   A1        ``rtl``, release   20,828 of 20,838 compare points               10 register bits
+   ========  =================  ============================================  ==========================
+
+The last row is the release check of A1, which ran beside the record run
+(Revision A1 recut and release 1.0, section 7). It counted 6,225 registers
+and left only the clip-sum bits to the random runs. The release check of A0
+gave the figures of its record run.
+
+The A0 sign-off notes it as follows, and the A1 sign-off in the same words
+with its own counts.
+
+::
+
+   not a full proof: 17 of 20769 compare points rest on 20000 random cycles (u_estimator.cds_sum[10], u_estimator.clip_sum[10], u_estimator.clip_sum[11] and 14 more)
+
+The bits that rest on the random runs are given in the next table.
+``clip_sum`` is the eight-value sum of the clipped OB columns for the
+row-noise estimate, ``cds_sum`` the eight-value sum of the OB CDS values for
+the reference, and ``corrected_sum`` the eight-lane sum of ``y' - N`` for the
+black level (specification, sections 4 and 6).
+
+.. table:: Bits not proved against the RTL
+
+   ==============================  ===================  ===================  ==================
+   Register                        A0                   A1                   A1, release check
+   ==============================  ===================  ===================  ==================
+   ``u_estimator.clip_sum``        [6] to [15]          [6] to [15]          [6] to [15]
+   ``u_estimator.cds_sum``         [10]                 [10], [11]           none
+   ``u_estimator.corrected_sum``   [6] to [10], [12]    [7], [10] to [12]    none
+   ==============================  ===================  ===================  ==================
+
+The gate-level runs of section 7 also exercise these bits, on both netlists
+of each revision, with every output beat checked. Every run loads the three
+sums on its OB rows, most of them with small row offsets. The runs below
+drive the sums far from zero, with ROWNOISE_EN set in most of their frames.
+
+- ``edges`` uses clip windows of 4,095 and 2,048 codes on extreme and random
+  samples, and reads ROW_NOISE and both black-level registers after each
+  frame.
+- ``black`` uses row offsets of +40 and -90 codes against a 64-code window,
+  and pedestals from -40 to 500 codes against a 400-code window, and reads
+  the same registers after each frame.
+- ``clamp``, in A1 only, drives the estimate to +-3,000 codes with a
+  4,095-code window, and reads ROW_NOISE after every row.
+
+They ran from all four start states, for example ``run.test=edges.seed1``
+and ``run.test=black.ones``. No count of the toggles of these bits on the
+netlists was made, so the runs show only that no difference reached a
+checked output or register.

@@ -1343,13 +1343,11 @@ module cdfe_tb;
   endtask
 
   // The write's request rises on an apb_pclk edge that is followed by
-  // exactly one pix_clk edge before the APB reset clears it. That pix_clk
-  // edge is C0 + 258 or C0 + 259 of the row in flight, so the pixel side
-  // sees the request fall by C0 + 262 at the latest, while every SRAM cycle
-  // still carries a prefetch read. The write is therefore never performed,
-  // although free cycles follow at once.
-  task automatic cut_request_at_row_end(int c, output int placed);
-    realtime   row_edge = last_row_drive_time + pix_period / 2.0;
+  // exactly one pix_clk edge before the APB reset clears it. The pixel side
+  // sees the request for one cycle and its fall in the next, before any SRAM
+  // edge of the write, so the write is never performed. The pix_clk edge is
+  // the first of the given ones that an apb_pclk edge can be placed against.
+  task automatic cut_request(int c, realtime first_edge, int edges, string where, output int placed);
     realtime   sample_edge;
     realtime   apb_edge;
     bit [31:0] old_word = coef.word[c];
@@ -1359,8 +1357,8 @@ module cdfe_tb;
     bit        aborted;
 
     placed = 0;
-    for (int offset = 258; offset <= 259 && placed == 0; offset++) begin
-      sample_edge = row_edge + offset * pix_period;
+    for (int k = 0; k < edges && placed == 0; k++) begin
+      sample_edge = first_edge + k * pix_period;
       apb_edge    = apb_rise_time;
       while (apb_edge <= sample_edge - pix_period + 0.3)
         apb_edge += apb_period;
@@ -1385,8 +1383,21 @@ module cdfe_tb;
     join
     apb_first_access_point();
     reg_read(ADDR_COEF + 16'(4 * c), data);
-    check(data == old_word, $sformatf("coefficient %0d reads %h after a write cut at a row's end, expected %h",
-                                      c, data, old_word));
+    check(data == old_word, $sformatf("coefficient %0d reads %h after a write cut %s, expected %h",
+                                      c, data, where, old_word));
+  endtask
+
+  // At a row's end the pix_clk edge is C0 + 258 or C0 + 259 of the row in
+  // flight, so the pixel side sees the request fall by C0 + 262 at the
+  // latest, while every SRAM cycle still carries a prefetch read, although
+  // free cycles follow at once.
+  task automatic cut_request_at_row_end(int c, output int placed);
+    cut_request(c, last_row_drive_time + pix_period / 2.0 + 258 * pix_period, 2, "at a row's end", placed);
+  endtask
+
+  // In blanking the write would be granted at once
+  task automatic cut_request_in_blanking(int c, output int placed);
+    cut_request(c, pix_rise_time + 10 * pix_period, 30, "in blanking", placed);
   endtask
 
   // pix_clk stops at some point of a coefficient read's handshake. The read
@@ -1470,6 +1481,15 @@ module cdfe_tb;
     note($sformatf("%0d requests cut at a row's end", cut));
     check(cut >= 2, $sformatf("only %0d requests cut at a row's end", cut));
     wait_drained();
+    foreach (watch[i])
+      coef_expect(watch[i]);
+    configure(s);
+
+    note("APB reset cuts a write's request right after one pix_clk edge has sampled it, in blanking");
+    for (int k = 0; k < 4; k++) begin
+      cut_request_in_blanking(watch[k + 6], placed);
+      check(placed == 1, $sformatf("write %0d could not be placed against a pix_clk edge", k));
+    end
     foreach (watch[i])
       coef_expect(watch[i]);
     configure(s);
