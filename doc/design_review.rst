@@ -32,7 +32,7 @@ named by their ``+test=`` argument.
      - Delaying the SRAM clock raises the macros' input hold need to 1.2 ns at slow.
      - serious
      - SRAM clocks are advanced about 0.4 ns against their registers.
-     - scripts/clock_report.tcl on the pass-1 tree (Clock tree and routing of the trial netlist, section 2) gave 0.38 to 0.49 ns early at slow, and input hold +0.07 ns slow and +0.05 ns fast. Routed figures are still to come.
+     - Run release-1.0 built the database of run pass-5 again. ``make clock-report`` on its final database puts every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow (Closing run of revision A0, section 7, and the same figures in Revision A1 recut and release 1.0, section 6). The sign-off meets hold at every corner on extracted wires, SRAM inputs included, with the worst +0.070 ns at fast (Revision A1 recut and release 1.0, section 6).
    * - R3
      - Stage 6 loaded one cycle late, row edges took OB or next-row neighbours, and gated stages froze in blanking.
      - serious
@@ -57,12 +57,12 @@ named by their ``+test=`` argument.
      - The A1 clamp had no single site and too little slack.
      - serious
      - One clamp between the mean and broadcast registers, six full spare sites beside the mean register.
-     - respin dry run on pass 1 (Revision A1 dry run on the pass-1 database, section 8) placed 27 of the clamp's 28 cells at the mean sites, with +2.906 ns setup. The routed dry run is still to come.
+     - The A1 respin of run release-1.0 on the routed A0 database uses 35 spares, changes 68 nets and routes them with 0 violations. 27 of the clamp's 28 cells are at the six mean sites and one is at lattice site 144 (CDFE spare cell map, section 2). The A1 sign-off meets setup at +0.479 ns and hold at +0.067 ns (Revision A1 recut and release 1.0, section 6).
    * - R8
      - The A1 flop would load a full clock leaf to 9 sinks.
      - serious
      - Spare flops are clocked from ungated leaves in A0, counted within the 8.
-     - scripts/clock_report.tcl on the pass-1 tree: all 30 spare flops on ungated leaves of 2 to 8 sinks; the A1 electrical check is still to come
+     - In run release-1.0 the clock report finds all 85 spare flops of A0 on ungated leaves of at most 8 sinks. The respin puts the A1 flag on spare_314_flop, whose leaf clknet_leaf_12_pix_clk_regs has 8 sinks with it, and the A1 sign-off finds the clock tree unchanged and every pin within its fanout limit (electrical, 19 of 19 items). The figures are in Revision A1 recut and release 1.0, sections 3 and 6.
    * - R9
      - The row noise removed the dark pedestal a second time.
      - serious

@@ -652,3 +652,41 @@ The APB side exceeds its budget in the pixel-side control (1,268 cells), which
 holds the pending, long and short copies of the 71-bit configuration set and
 picks each row's set from them. The capture and stage control and the clock
 gates had no first budget of their own.
+
+14 Metal density
+================
+
+Activ, GatPoly and Metal1 to TopMetal1 are filled to a global density at
+least one point inside the kit's minimum and maximum, so that a small change
+of the layout, such as the metal-only respin, cannot bring a layer onto a
+limit. The density of a layer is its drawn and fill area, macros included,
+over the block's outline. TopMetal2 is left empty, because it belongs to the
+die.
+
+The kit's limits and the block's targets are given in the next table. The
+kit sets no maximum for GatPoly.
+
+.. table:: Density targets
+
+   ================  ================  ============  ============
+   Layer             Kit rules         Kit limits    Block target
+   ================  ================  ============  ============
+   Activ             AFil.g, AFil.g1   35% to 55%    36% to 54%
+   GatPoly           GFil.g            15% or more   16% or more
+   Metal1            M1.j, M1.k        35% to 60%    36% to 59%
+   Metal2 to Metal5  M2.j to M5.k      35% to 60%    36% to 59%
+   TopMetal1         TM1.c, TM1.d      25% to 70%    26% to 69%
+   TopMetal2         TM2.c, TM2.d      25% to 70%    empty
+   ================  ================  ============  ============
+
+The fill check is part of ``make final``, and of ``make a1-final`` for
+revision A1. After the flow's own fill, it fills the GDS in 100 um tiles on
+every layer of the table but TopMetal2, with the kit's filler sizes and
+spacings, and measures each layer over the outline. It fails, and writes no
+GDS, when a filled layer misses its target. It takes the kit's limits from
+the kit's own rule files. The implementation is scripts/metal_fill.py.
+
+The kit's density rules hold a whole filled chip. Its global rules, TM2.c
+among them, are therefore judged on the die, where TopMetal2 is drawn, and
+so are its rules over 800 um windows, which the fill check does not measure.
+The block's sign-off runs the kit's DRC without its density rules.

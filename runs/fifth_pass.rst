@@ -324,7 +324,8 @@ of the final standard-cell area in A0, of which A1 uses 35 cells and leaves
 20,198 um2, 2.01%.
 
 ``make a1-signoff`` (``signoff run signoff/cdfe_a1.toml -j 12 --record``)
-proved the A1 database equivalent to the patched RTL (``equiv``, 6 of 6),
+proved the A1 final netlist equal to its synthesized netlist (``equiv``, 6
+of 6),
 found placement, base layers, clock tree, pins, pin order, outline and ports
 unchanged from A0 (``frozen``, 10 of 10), and passed the 16 bench runs of the
 patched RTL, slack (setup +0.481 ns, hold +0.067 ns), LVS, routing and IR.

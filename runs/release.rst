@@ -261,8 +261,10 @@ with chain 5 one flop longer (741), which holds the new flag.
 
 ``make a1-signoff`` (``signoff run signoff/cdfe_a1.toml -j 6 --record``)
 passed 29 checks and left DRC open on TM2.c alone, under A1's own 'tool:'
-row, in 6,971 s. It proved A1 equivalent to the patched RTL (``equiv``, 6 of
-6), found placement, base layers, clock tree, pins, pin order, outline, ports,
+row, in 6,971 s. It proved the A1 final netlist equal to its synthesized netlist
+(``equiv``, 6 of 6) and matched it to the patched RTL (``rtl``, 7 of 7, by
+proof at 20,756 of 20,772 compare points and over random cycles at the other
+16), found placement, base layers, clock tree, pins, pin order, outline, ports,
 TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged from A0 (``frozen``, 11
 of 11, with no cell added, removed, resized or moved), and found every pin
 within its slew, capacitance and fanout limits (``electrical``, 19 of 19).
