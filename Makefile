@@ -4,9 +4,6 @@
 
 SIGNOFF       = signoff run signoff/cdfe.toml
 SIGNOFF_CORES ?= 6
-# Flags of the whole sign-off runs of `make signoff`. A release adds the
-# release bars: make signoff SIGNOFF_FLAGS="--record --release"
-SIGNOFF_FLAGS ?= --record
 
 include flow/flow.mk
 include flow/full.mk
@@ -51,8 +48,7 @@ early: $(FLOW_BUILD)/placed.odb
 # Rebuilds both revisions and their hand-off views from the committed files,
 # runs the project's own checks on them and the whole sign-off of each, whose
 # figures go to runs/signoff.csv, and then the XOR of their GDS and the spare
-# map. It takes hours, so it stays out of CI. SIGNOFF_FLAGS reaches the A1
-# sub-make too. A1 is cut, viewed and signed off
+# map. It takes hours, so it stays out of CI. A1 is cut, viewed and signed off
 # in a sub-make of its own while the A0 sign-off runs (FLOW_CORES plus
 # SIGNOFF_CORES threads at most); its output goes to build/a1-signoff.log and
 # is shown when both are done. Either sign-off failing stops the target.
@@ -60,7 +56,7 @@ signoff: final views check-floorplan check-final reset-check
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb
 	scripts/scan_flush.sh $(FLOW_BUILD)/final.odb
 	$(MAKE) --no-print-directory a1-signoff > build/a1-signoff.log 2>&1 & a1=$$!; \
-	  $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); a0_status=$$?; \
+	  $(SIGNOFF) -j $(SIGNOFF_CORES) --record; a0_status=$$?; \
 	  wait $$a1; a1_status=$$?; \
 	  echo "== A1 (build/a1-signoff.log) =="; tail -n 80 build/a1-signoff.log; \
 	  echo "A0 sign-off exit $$a0_status, A1 make a1-signoff exit $$a1_status"; \

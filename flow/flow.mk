@@ -41,7 +41,7 @@ define flow_key
 	@mkdir -p $(dir $@)
 	@{ echo "tool $$($(2) 2>&1 | head -1)"; \
 	   echo "orfs $$(cat $(FLOW_ORFS_FILES) | sha256sum | cut -d' ' -f1)"; \
-	   echo "overrides $(sort $(filter-out FLOW_CORES=% FLOW_BUILD=% SIGNOFF_CORES=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES)))"; \
+	   echo "overrides $(sort $(filter-out FLOW_CORES=% FLOW_BUILD=% SIGNOFF_CORES=%,$(MAKEOVERRIDES)))"; \
 	   cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)); } > $@.$$PPID
 	@if cmp -s $@.$$PPID $@; then rm $@.$$PPID; else mv $@.$$PPID $@ && echo "Key $(notdir $@) changed"; fi
 endef

@@ -77,4 +77,4 @@ a1-signoff: a1-final a1-views a1-synth
 	scripts/reset_check.sh "$$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name \
 	  for name in json.load(open(sys.argv[1] + '/design.json'))['files']))" $(A1_BUILD))"
 	SCAN_BUILD=$(A1_BUILD)/scan scripts/scan_flush.sh $(A1_BUILD)/final.odb
-	signoff run signoff/cdfe_a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/cdfe_a1.toml -j $(SIGNOFF_CORES) --record
