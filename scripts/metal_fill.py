@@ -5,7 +5,6 @@
 import fnmatch
 import json
 import math
-import multiprocessing
 import os
 import sys
 import time
@@ -559,16 +558,15 @@ def fill_layers(names):
     return results
 
 
-# Layers fill in processes of their own, forked once the free areas are known,
-# and GatPoly follows Activ in one process because it keeps clear of its boxes.
+# Layers fill one job after another in this process, GatPoly after Activ in
+# one job because it keeps clear of Activ's boxes. Forked workers are not used:
+# a pool forked from KLayout once hung at its end, its workers waiting on the
+# pool's queue and ignoring the SIGTERM of Pool.terminate(), and the make
+# stage with it. The threads setting still reaches the tiling processor.
 jobs = [[name for name in ("Activ", "GatPoly") if name in fill_names]]
 jobs += [[name] for name in fill_names if name not in ("Activ", "GatPoly")]
 jobs = [job for job in jobs if job]
-if threads > 1 and len(jobs) > 1:
-    with multiprocessing.get_context("fork").Pool(min(threads, len(jobs))) as pool:
-        outcomes = pool.map(fill_layers, jobs, chunksize=1)
-else:
-    outcomes = [fill_layers(job) for job in jobs]
+outcomes = [fill_layers(job) for job in jobs]
 
 fill_cell = layout.create_cell(fill_cell_name)
 fill_area = {}
