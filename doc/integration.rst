@@ -37,13 +37,38 @@ The main figures of the block are given in the next table.
    Signal layers           Metal1 to Metal5
    Grid layers             Metal1, Metal5, TopMetal1
    TopMetal2               empty, belongs to the die
+   Density, filled         every layer but TopMetal2, see the next table
    Power                   104.8 mW at the typical corner on the bench's workload
    Static IR drop          0.086% (1.03 mV) on VDD, 0.071% (0.85 mV) on VSS, with
                            ideal supplies at the TopMetal1 pins
    ======================  ===========================================================
 
 The power and the IR drop are those of the pass-5 sign-off (checks ``power``
-and ``ir``).
+and ``ir``). Runs release-1.0 and release-1.1 built the same database again
+and gave the same figures.
+
+The global density of each layer over the outline, as handed over, is given
+in the next table, so that the die's own fill can be planned around it. The
+figures come from the fill check of the final GDS (specification, section
+14), with drawn shapes and macros counted. The A1 figures differ from A0's by
+0.01 point at most, on Metal2 to Metal5, since A1 changes only metal, vias
+and their fill.
+
+.. table:: Layer density of the block
+
+   ==========  ========  ========  ========  ================
+   Layer       Drawn     Fill      Total     Kit limits
+   ==========  ========  ========  ========  ================
+   Activ       38.84%    1.05%     39.89%    35% to 55%
+   GatPoly     23.88%    0.03%     23.91%    15% or more
+   Metal1      40.70%    1.36%     42.06%    35% to 60%
+   Metal2      20.28%    17.46%    37.74%    35% to 60%
+   Metal3      23.98%    13.40%    37.38%    35% to 60%
+   Metal4      28.56%    13.88%    42.44%    35% to 60%
+   Metal5      31.66%    10.96%    42.62%    35% to 60%
+   TopMetal1   30.98%    0.50%     31.47%    25% to 70%
+   TopMetal2   0%        0%        0%        left to the die
+   ==========  ========  ========  ========  ================
 
 2 Pins
 ======
@@ -425,6 +450,11 @@ Chip integration uses the views as follows.
 - The netlist and SPEF time the boundary paths flat. The SPEF header declares
   ``|`` as the divider, so that the flat names with slashes are taken whole,
   as in the netlist.
+- The netlist of each revision is proved equal to its synthesized netlist.
+  Against its RTL it is proved at every output, clock, reset and macro input
+  and at the next state of every register but 17 bits in A0 and 16 in A1.
+  These are bits of three sums in the estimator, and they rest on random
+  simulation and on the gate-level bench runs (CDFE verification, section 9).
 - The SDC files give the block's budgets. Each budget is referred
   (``-reference_pin``) to the clock pin of the register whose arrival is
   nearest the mean.
@@ -489,7 +519,13 @@ via and metal-fill layers only, and TopMetal1 is identical. ``make a1-views``
 writes the A1 views to ``build/a1/views/``. The sign-off of that run left
 both revisions SIGNOFF OPEN on the kit's TopMetal2 density rule alone, since
 TopMetal2 belongs to the die and the block leaves it empty, and every other
-check passed.
+check passed. The locked limits now leave the kit's density rules to the die
+(specification, section 14).
+
+In release 1.1 (commit 6f3ac71, run release-1.1) both revisions are SIGNOFF
+PASS, A0 with 29 checks passed and A1 with 30, and the ``--release`` checks
+are SIGNOFF PASS for both (Release 1.1 under the corrected block limits,
+sections 5 to 7).
 
 7 Provided by chip integration
 ==============================
@@ -497,8 +533,12 @@ check passed.
 The block relies on the chip for the following.
 
 - The die's TopMetal2 grid over the block, joined to each TopMetal1 strap.
-  The block leaves TopMetal2 empty, so the kit's TopMetal2 density rule over
-  the block is met by the die.
+- The check of the kit's density rules on the die. The block leaves
+  TopMetal2 empty, and the kit's global density rules, TM2.c among them, are
+  judged on the die, where TopMetal2 is drawn, as are its rules over 800 um
+  windows. The block fills Activ, GatPoly and Metal1 to TopMetal1 to the
+  specification's density targets, a point or more inside the kit's limits
+  (specification, section 14), with the densities of section 1.
 - A share of the static IR drop. The specification's limit is 2% per rail,
   and the block's sign-off counts it with ideal supplies at the TopMetal1
   pins, where the block used 0.086% on VDD and 0.071% on VSS in run pass-5.

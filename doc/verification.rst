@@ -337,6 +337,13 @@ black level (specification, sections 4 and 6).
    ``u_estimator.corrected_sum``   [6] to [10], [12]    [7], [10] to [12]    none
    ==============================  ===================  ===================  ==================
 
+Run release-1.1 made the same netlists again. Its A0 sign-off left 10 of
+20,826 compare points to the random runs, the ``clip_sum`` bits [6] to [15]
+alone, and its A1 sign-off 10 of 20,838, the same bits. The number of
+compare points and of the bits left undecided therefore varies between runs
+on identical netlists, and the ``clip_sum`` bits [6] to [15] were left
+undecided in every run.
+
 The gate-level runs of section 7 also exercise these bits, on both netlists
 of each revision, with every output beat checked. Every run loads the three
 sums on its OB rows, most of them with small row offsets. The runs below

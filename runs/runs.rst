@@ -197,3 +197,23 @@ reached does not give.
      - 0
      - 888,178
      - Revision A1 recut and release 1.0. A1 in the same make signoff, from the release run's A0; SIGNOFF OPEN on TM2.c, GDS XOR PASS.
+   * - release-1.1
+     - 6f3ac71
+     - GDS, ECO rounds, antenna closure, sign-off
+     - +0.690
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 888,178
+     - Release 1.1 under the corrected block limits. A0 from a clean checkout, the figures of release 1.0; SIGNOFF PASS, 29 checks; --release SIGNOFF PASS, 30.
+   * - release-1.1 A1
+     - 6f3ac71
+     - respin, GDS, sign-off, XOR
+     - +0.690
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 888,178
+     - Release 1.1 under the corrected block limits. A1 in the same run, the figures of release 1.0; SIGNOFF PASS, 30 checks; --release SIGNOFF PASS, 31; GDS XOR PASS.

@@ -19,30 +19,35 @@ control (brown), spare groups (black).
 
 ## Status
 
-Release 1.0 is commit d375aa8. Its release run, release-1.0 (run record
-Revision A1 recut and release 1.0, section 6), is one `make signoff
-FLOW_CORES=8 SIGNOFF_CORES=6` from a clean clone of that commit in a build
-folder that started empty. It built revision A0 from the RTL, cut revision A1
-from the A0 final database, signed off both, and ran the project's own checks,
-the GDS XOR and the spare map.
+Release 1.1 is commit 6f3ac71. Its release run, release-1.1 (run record
+Release 1.1 under the corrected block limits, section 4), is `make signoff
+FLOW_CORES=8 SIGNOFF_CORES=7` in a clean clone with a build folder that
+started empty. It built revision A0 from the RTL, cut revision A1 from the
+A0 final database, ran the project's own checks, signed off both revisions
+with `--record`, and ran the GDS XOR and the spare map. It started at commit
+3bd0997, whose fill check hung in a pool of forked workers; 6f3ac71 fills the
+layers in one process, with the same GDS, and the make ran again from the
+fill in the same folder.
 
-- Revision A0 is **not signed off**: SIGNOFF OPEN, 28 checks passed, the lock included, and DRC open on TM2.c alone. The database is that of the closing run of A0, pass-5, built again to the same figures.
-- Revision A1 is **not signed off**: SIGNOFF OPEN, 29 checks passed, and DRC open on TM2.c alone. `equiv` proves it against the patched RTL, `frozen` and the cell goals find no cell added, removed, resized or moved, and every pin is within its electrical limits.
-- The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill; every front-end layer and TopMetal1 are identical. The script fails on a copy of the A0 GDS with one cell moved.
-- `signoff run --release`, the release bars with nothing open: SIGNOFF FAIL for both, on TM2.c alone (A0 29 checks passed, A1 30), since a release allows no open item. Its `record` check found each revision's figures within 2% of runs/signoff.csv.
+- Revision A0 is **SIGNOFF PASS**: 29 checks passed, the lock and DRC with the kit's main deck and extra rules among them. Its figures equal those of release 1.0 in every digit that runs/signoff.csv holds.
+- Revision A1 is **SIGNOFF PASS**: 30 checks passed, with `frozen` (11 of 11, no cell added, removed, resized or moved), the A1 cell goals, `electrical` (19 of 19) and DRC with the extra rules among them. Its figures equal release 1.0's A1 row of runs/signoff.csv.
+- The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill. The spare map came out unchanged.
+- `signoff run --release`, the release bars with nothing open, is **SIGNOFF PASS** for both revisions: A0 30 checks passed, A1 31, each with `record` finding its 22 figures within 2% of runs/signoff.csv (run record, section 7). These ran on a build of the same layout, whose GDS is equal record for record to the release run's but for the header dates; at a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the `--record` runs ran.
 
-The one item open in both revisions is the kit's TopMetal2 density rule
-(TM2.c, at least 25% on the block). TopMetal2 belongs to the die, so the
-block leaves it empty, and signoff/pending lists the rule as a fault of the
-check for such a block ('tool:'). In its place stand the fill script's
-densities of the final GDS, every layer a point or more inside its limits
-(Activ 39.89%, Metal3 the lowest at 37.38% in A0 and 37.37% in A1), and an
-empty TopMetal2.
+Release 1.0 left both revisions SIGNOFF OPEN on the kit's TopMetal2 density
+rule (TM2.c, at least 25% on the block) alone. Its locked limits asked for
+the kit's density rules, which hold a whole filled chip, while TopMetal2
+belongs to the die and the block leaves it empty. The locked limits now leave
+those rules to the die, where TopMetal2 is drawn, and signoff/pending is
+empty. The block's fill check in `make final` holds every filled layer to the
+specification's density targets, a point or more inside the kit's limits
+(Activ 39.89%, Metal3 the lowest at 37.38% in A0 and 37.37% in A1), with
+TopMetal2 empty (specification, section 14).
 
 The next table gives the requirements' targets against the measured figures
 of both revisions. Runs are named as in the Table of the CDFE implementation
-runs. Figures come from run release-1.0 (commit d375aa8) unless another
-source is named; the RTL function figures are those of the RTL frozen at
+runs. Figures come from run release-1.1 (commit 6f3ac71), which repeats those
+of release-1.0 (commit d375aa8), unless another source is named; the RTL function figures are those of the RTL frozen at
 commit 75f1c65, and A1's of its patched copy.
 
 | Target | Requirement | A0 | A1 | Source | State |
@@ -55,24 +60,27 @@ commit 75f1c65, and A1's of its patched copy.
 | Starting utilization, spares included | 52% | 52.2% in the locked die, with the spares sized for the final area | as A0, no cell added | `make check-floorplan` | met |
 | Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.06% of the final standard-cell area (2.33% at placement), every one of 64,775 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | 35 spare cells used, 20,198 um2 (2.01%) left (A1 need not meet the reserve) | `make check-final`, `make spare-map` | met |
 | Metal-only respin | no cell added, removed, resized or moved; only metal and via layers change | \- | cells added, removed, resized and moved 0; placement, base layers, clock tree, pins, outline and ports as A0; the XOR finds 13 of 44 layers differing, all metal, via or metal fill | `signoff` (`frozen`, `goals`), `make gds-xor` | met |
-| Equivalence | the layout against its RTL | the A0 RTL | the patched A1 RTL | `signoff` (`equiv`) | met |
+| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 20,816 of 20,826 points against the A0 RTL in release-1.1 (10 bits of `clip_sum`, [6] to [15], on random cycles; release-1.0 left 17 bits of `u_estimator.clip_sum` ([6] to [15]), `cds_sum` ([10]) and `corrected_sum` ([6] to [10], [12])); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs, of which `edges` and `black` drive these sums far from zero | as A0 against the patched RTL, with 20,756 of 20,772 points proved and 16 bits of the same sums on random cycles (10, all in `clip_sum`, in release-1.1 and its release check), and `clamp` also drives them | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
 | Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | as A0 | `signoff` (`routing`, `grid`) | met |
 | Static IR drop | 2% per rail | 0.086% (1.03 mV) at 104.8 mW, fed at every TopMetal1 supply pin | 0.086% (1.03 mV) at 104.8 mW | `signoff` (`ir`, `power`) | met |
 | Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; insertion 2.479 ns (pix_clk) and 1.561 ns (apb_pclk) at slow, port-register skew 0.217 ns, clock-pin slew 81 ps at worst; every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow | passes (16 of 16 items), the tree of A0; the new flag on the ungated leaf clknet_leaf_12_pix_clk_regs, 8 sinks with it | `signoff` (`clocks`), `make clock-report` | met |
 | Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | every pin within its limits at every corner, in both modes (the first cut had one fanout pin at 9 against 8) | `signoff` (`electrical`) | met |
 | Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | as A0, on spares | First synthesis and placement of the full CDFE, section 6, scripts/cell_count.tcl | above the estimate |
-| Density | the kit's density rules, TopMetal2 left to the die | every filled layer a point or more inside its limits: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | scripts/metal_fill.py, `signoff` (`drc`) | met but TM2.c (pending, tool row) |
+| Density | the specification's density targets, a point inside the kit's limits, TopMetal2 left to the die | every filled layer within its target: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | fill check in `make final` and `make a1-final` (scripts/metal_fill.py) | met, with the kit's density rules judged on the die |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | scripts/scan_flush.sh | met |
 | Function | bench, coverage, mutants | `bench` 14 of 14 items on the RTL, `gatesim` 20 of 20 on both netlists; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | not signed off: SIGNOFF OPEN, 28 checks passed, drc open on TM2.c alone (pending, tool row); `--release` SIGNOFF FAIL on TM2.c alone, 29 passed; 104.8 mW, 3.06 m of wire, 0 router violations | not signed off: SIGNOFF OPEN, 29 checks passed, drc open on TM2.c alone (pending, tool row); `--release` SIGNOFF FAIL on TM2.c alone, 30 passed | `signoff run --record`, `--release` | open on TM2.c |
+| Sign-off | SIGNOFF PASS for A0 and A1 | SIGNOFF PASS, 29 checks passed (release-1.1); `--release` SIGNOFF PASS, 30 passed; 104.8 mW, 3.06 m of wire, 0 router violations | SIGNOFF PASS, 30 checks passed (release-1.1); `--release` SIGNOFF PASS, 31 passed | `signoff run --record`, `--release` | met |
 
 Open items beyond the table:
 
-- TopMetal2 belongs to the die, so the block leaves it empty, and the kit's
-  TM2.c density rule fails on the block alone. It stands in signoff/pending
-  as a fault of the check ('tool:') for both revisions, so neither is SIGNOFF
-  PASS, and `signoff run --release` fails on it. Pass 3, with TopMetal2
-  filled, passed every density rule.
+- The `--release` checks ran on the build of run record section 3 (commit 3bd0997), not on the release run's own build; that build's GDS equals the release run's record for record but the header dates, and its A0 database differs only in the pin order of three ECO nets.
+- Five mutants of the default draw survive in both revisions (CDFE
+  verification, section 3). Four only waste power, an SRAM read or a register
+  group clocked for nothing, and show only at the macros' enable pins and at
+  clock-gate enables. Sign-off does not let the bench reach inside the
+  design, and no assertion was added to the frozen RTL, so no test can see
+  them. The fifth delays an idle return by one cycle in which no port can
+  act.
 - The synthesized block is 48,436 cells without synthesis buffers, against
   the requirements' estimate of about 30,000, with the function whole, at gain
   width 10, the width nearest the estimate. The specification's budget
