@@ -12,6 +12,9 @@ include flow/respin.mk
 include eco/a1.mk
 include scripts/handoff.mk
 
+# Revision B0's copy, which holds no b0/ of its own
+include $(wildcard b0/b0.mk)
+
 .PHONY: test model-test golden golden-check function reset-check scan-flush early signoff
 
 # ------------------------------------------------------------------------------
