@@ -690,3 +690,121 @@ The kit's density rules hold a whole filled chip. Its global rules, TM2.c
 among them, are therefore judged on the die, where TopMetal2 is drawn, and
 so are its rules over 800 um windows, which the fill check does not measure.
 The block's sign-off runs the kit's DRC without its density rules.
+
+15 Revision B0
+==============
+
+Revision B0 is a lower-power revision of A0 in all layers, built from A0's
+RTL with a patch. Its function, ports, latency, throughput, die, pins and
+macro placement are A0's, and it passes the same testbench and golden
+vectors. B0 changes only which memory accesses and register loads are made,
+so every port carries exactly A0's values in every cycle.
+
+15.1 Memory accesses
+--------------------
+
+A0 reads all four coefficient macros for every active beat of a processed
+row, whether or not the row uses its coefficients, and reads a delay bank for
+every beat of a short row whose long row is present, OB rows included. B0
+leaves out the coefficient reads of rows with COEF_EN clear and the bank
+reads of beats that are not sent to the output.
+
+The coefficient prefetch reads the macros only for a row whose COEF_EN is
+set. COEF_EN is taken from the row's own shadow set at its row start
+(section 8.1), so a commit changes it only between rows, and a row reads
+either all of its coefficients or none. With COEF_EN clear the prefetch still
+keeps its slots, so an APB coefficient access waits for the same free edge as
+in A0 and PREADY comes in the same cycle. APB coefficient reads and writes
+are made whatever COEF_EN holds, because software loads the coefficients
+before it sets COEF_EN (interface specification, section 7.2).
+
+A short row reads a delay bank only for the beats that it sends to the
+output. A short OB row therefore reads nothing, and a broken short row stops
+reading at its first missing beat. Long rows are written as in A0, OB rows
+included, because a short row that is not an OB row can still be paired with
+a long OB row.
+
+15.2 Power intent
+-----------------
+
+The next table gives the edges on which each SRAM enable may be high and on
+which each changed register group may load. ``Ca`` is the capture edge of
+active beat ``a`` (section 6), a macro enable is counted on the edge at which
+the macro samples it, and ``k`` is bits 2:1 of the accessed column. An enable
+that the table does not allow in a cycle must be low in it.
+
+.. table:: Enables of revision B0
+
+   ==========================  ======================  =============  ================================
+   Enable                      COEF_EN set             COEF_EN clear  APB coefficient access
+   ==========================  ======================  =============  ================================
+   A_MEN of coef0 to coef3     ``Ca - 1``, all four    never          coefk alone, on one edge that
+                                                                      carries no prefetch read
+   A_WEN of coefk              never                   never          with A_MEN, for a write
+   Coefficient capture         ``Ca``                  never          the edge after its read
+   Lane coefficients           ``Ca + 1``              never          never
+   A_MEN and A_WEN of a bank   ``Ca + 15`` for a long  as when set    never
+                               beat to that bank
+   A_MEN of a bank, read       ``Ca + 11`` for an      as when set    never
+                               output beat whose long
+                               row is in that bank
+   Capture of a bank           ``Ca + 12``, after its  as when set    never
+                               own read
+   A_REN of every macro        with A_MEN high and     as when set    with A_MEN high and A_WEN low
+                               A_WEN low
+   ==========================  ======================  =============  ================================
+
+The held APB command (``access_write``, ``access_address`` and
+``access_write_data``) loads only in the setup cycle of an APB transfer to
+the coefficient memory or to a pixel-domain register, and only while no
+access request is up. Every other clock gate is as in A0. It opens for the
+valid bit of its own group (sections 6 and 11), and the configuration gates
+also open in reset so that their registers take their reset values.
+
+The prefetch runs one beat ahead of the capture, so it cannot see a beat that
+is missing. In a broken row with COEF_EN set it keeps reading until the row's
+last beat or the next row start, and the intent allows those reads.
+
+15.3 Assertions
+---------------
+
+The RTL asserts the intent with the assertions in the next table. They are
+checked on every rising edge of their clock outside reset, in every RTL run
+of the testbench, and a failure ends the run with an error. The testbench
+therefore fails on a wasted SRAM access or register load of these kinds. The
+assertions are immediate ones with their own history registers, because the
+simulator of the four-state reset check takes neither concurrent assertions
+nor ``$past``.
+
+.. table:: Power-intent assertions
+
+   ==================  ================================  ================================================
+   Assertion           Module                            Fails when
+   ==================  ================================  ================================================
+   p_macro_need        cdfe_coef_store                   a coefficient macro is enabled with neither a
+                                                         granted APB access nor a prefetch step of a
+                                                         row with COEF_EN set on the edge before
+   p_access_macro      cdfe_coef_store                   an APB access enables other than exactly one
+                                                         macro
+   p_write_need        cdfe_coef_store                   a coefficient macro is written with no APB write
+   p_capture_need      cdfe_coef_store                   the coefficient capture loads on an edge that
+                                                         does not follow a macro read
+   p_lane_need         cdfe_coef_store                   the lane coefficients load other than three
+                                                         edges after a prefetch step with COEF_EN set
+   p_read_need         cdfe_delay_store                  a bank is read with no output beat at stage 9 on
+                                                         the edge before
+   p_write_need        cdfe_delay_store                  a bank is written with no long beat, or A_WEN is
+                                                         high with A_MEN low
+   p_capture_need      cdfe_delay_store                  a bank's capture loads with no read of that bank
+                                                         on the edge before
+   p_read_strobe       cdfe_sram_coef, cdfe_sram_delay   A_REN is high with A_MEN low or A_WEN high
+   p_held_need         cdfe_apb                          the held command loads outside the setup cycle of
+                                                         a pixel-domain access, or while a request is up
+   ==================  ================================  ================================================
+
+Synthesis and the equivalence checks read the RTL without its assertions,
+and then remove the unread history registers, so the assertions add no cell.
+The mutant runs of sign-off also simulate the RTL as Yosys
+reads it, without assertions, so a mutant that changes only an SRAM or
+clock-gate enable is not caught there by these assertions (CDFE verification,
+section 3).
