@@ -21,7 +21,7 @@ include $(wildcard b0/b0.mk)
 # Landing checks
 # ------------------------------------------------------------------------------
 
-test: model-test golden-check reset-check function place check-floorplan scan-flush early
+test: model-test golden-check reset-check function place check-floorplan scan-flush early b0-bench
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model

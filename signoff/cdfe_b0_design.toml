@@ -111,3 +111,76 @@ scheme = "qualified"
 from   = ["u_pix_ctrl.access_read_data"]
 to     = ["u_apb.prdata"]
 reason = "read data, loaded before the access acknowledge rises and stable until it falls; PRDATA loads once the synchronised acknowledge is seen (specification 9.3)"
+
+# ------------------------------------------------------------------------------
+# Power-intent faults
+# ------------------------------------------------------------------------------
+
+# Each patch wastes an SRAM access or clocks a register group for nothing in
+# B0's RTL, and a power-intent assertion must then fail the bench. The
+# mutants check strips assertions and cannot show this. Most patches edit
+# b0/rtl.patch, because B0's RTL is made from it.
+
+# SRAM read strobes
+[[fault]]
+patch = "b0/faults/delay_read_strobe.patch"     # p_read_strobe
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/coef_read_strobe.patch"      # p_read_strobe
+build = "make b0"
+fails = "bench"
+
+# Delay store
+[[fault]]
+patch = "b0/faults/delay_read_always.patch"     # p_read_need
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/delay_read_ungated.patch"    # p_read_need
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/delay_write_stuck.patch"     # p_write_need
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/delay_capture_stuck.patch"   # p_capture_need
+build = "make b0"
+fails = "bench"
+
+# Coefficient store
+[[fault]]
+patch = "b0/faults/coef_read_ungated.patch"     # p_macro_need
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/coef_access_all.patch"       # p_access_macro
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/coef_write_stuck.patch"      # p_write_need
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/coef_capture_stuck.patch"    # p_capture_need
+build = "make b0"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/coef_lane_load.patch"        # p_lane_need
+build = "make b0"
+fails = "bench"
+
+# APB held command
+[[fault]]
+patch = "b0/faults/apb_held_load.patch"         # p_held_need
+build = "make b0"
+fails = "bench"
