@@ -117,5 +117,6 @@ b0-check: b0-final b0-frame
 	$(B0_MAKE) clock-report CLOCK_DB=$(B0_FLOW)/final.odb
 	cd $(B0_DIR) && scripts/scan_flush.sh $(B0_FLOW)/final.odb
 
+# The whole run writes B0's figures to runs/signoff.csv, as A0's and A1's do.
 b0-signoff: b0-views b0-check
-	cd $(B0_ROOT) && signoff run signoff/cdfe_b0.toml -D b0=$(B0_PATH) -j $(SIGNOFF_CORES) --out $(B0_PATH)/signoff/whole
+	cd $(B0_ROOT) && signoff run signoff/cdfe_b0.toml -D b0=$(B0_PATH) -j $(SIGNOFF_CORES) --record --out $(B0_PATH)/signoff/whole

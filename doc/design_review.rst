@@ -103,3 +103,28 @@ named by their ``+test=`` argument.
      - serious
      - A flush handshake after either reset, before any new access.
      - bench handshake
+   * - R17
+     - The power goal was set on the workload run, which leaves COEF_EN clear while A0 reads all four coefficient macros on every active beat (about 26 mW that no output uses), so gating those reads alone would meet it with nothing saved in use.
+     - serious
+     - B0's power is judged in the coef run's full-rate window with COEF_EN set, from ``coef_power_from_ns`` to ``coef_power_to_ns``, and the goal is a tenth below A0's figure in that window. The workload figure is given beside it for both revisions.
+     - A0 measured in both windows on the rebuilt release layout, 104.77 mW (workload) and 120.78 mW (coef), by part, unit and clock kind (Revision B0, first pass, section 1); B0's sign-off in the locked coef window and its workload figure (same record, section 5).
+   * - R18
+     - Most of the listed levers were already in A0 (gated stages, area mapping, clustered leaves, a Metal5 trunk), a trunk above Metal5 is not allowed, and no lever had an estimate.
+     - serious
+     - The budget is built lever by lever from A0's measured parts, only levers that differ from A0 are kept, each with an estimate, and each is judged on the clock-tree database before routing.
+     - Lever table with estimates (Revision B0, first pass, section 1) and the coef-window power and slack of each lever on its clock-tree database (same record, section 3).
+   * - R19
+     - B0 parameters in A0's sources would stop A1's patches from applying, rebuild A0 and A1, and stay hidden from the bench, which instantiates the design without parameters.
+     - serious
+     - B0 is a patched copy in its own build folder with its own design file, as A1 is, and A0's rtl/, flow/ and constraints/ stay as released.
+     - ``make b0`` and the patches in ``b0/`` (Revision B0, first pass, section 2); A0's whole sign-off on the rebuilt release layout and A1's recut (same record, section 6); B0's bench, coverage and mutants on B0's RTL (same record, section 5).
+   * - R20
+     - The outline was sized from the netlist and only the die area was held, so under 1% more cell area added a row and moved every pin.
+     - serious
+     - B0's die and core are taken from A0's floorplan, the macros and pins follow from them, and B0 is held to A0's final database.
+     - Sign-off ``frozen`` (outline, pins, pin order, ports) and ``make b0-frame``, which fails on a pin moved by two tracks (``make b0-frame-fault``) (Revision B0, first pass, sections 2 and 5).
+   * - R21
+     - A release that built B0 after A0 and A1 would take most of a session, and three sign-offs at once had run the 47 GB machine out of memory.
+     - serious
+     - B0 has its own targets and build folder, A0 and B0 are built side by side, and at most two sign-offs run at a time, A0 with B0 and then A1.
+     - Stage wall times and the release order in Revision B0, first pass, section 7.

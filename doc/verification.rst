@@ -160,6 +160,17 @@ listed as survivors. Mutant 14 only delays the return to idle by one cycle.
 The APB side cannot raise a new request in that cycle, and the flush request
 that the cancel starts comes after it, so no port can show it.
 
+Revision B0 adds these assertions in its own RTL (specification, section
+15.3). Sign-off's mutant runs simulate the RTL without assertions, so in
+B0's own draw the counterparts of 92 and 107 (B0 mutants 91 and 107) and
+mutant 109 still survive there, and 90 is not drawn. The faults check of
+B0's sign-off plants twelve power faults instead, each a patch in
+``b0/faults/``, among them the counterparts of 90, 92, 107 and 109, and
+requires the bench to fail on each. All twelve fail it, nine of them on an
+assertion alone (Revision B0, first pass, section 5). B0's mutant 109 itself
+wastes no access, because B0 reads a bank only for an output beat, and it
+still survives.
+
 The handshake run cuts a coefficient write's request right after one
 ``pix_clk`` edge has sampled it, at a row's end and in blanking. The pixel
 side then sees the request for one cycle and its fall in the next, before
