@@ -166,8 +166,9 @@ B0's own draw the counterparts of 92 and 107 (B0 mutants 91 and 107) and
 mutant 109 still survive there, and 90 is not drawn. The faults check of
 B0's sign-off plants twelve power faults instead, each a patch in
 ``b0/faults/``, among them the counterparts of 90, 92, 107 and 109, and
-requires the bench to fail on each. All twelve fail it, nine of them on an
-assertion alone (Revision B0, first pass, section 5). B0's mutant 109 itself
+requires the bench to fail on each. In run b0-3 all twelve fail it, and the
+first error of each is a power-intent assertion (Revision B0, first pass,
+section 5.4). B0's mutant 109 itself
 wastes no access, because B0 reads a bank only for an output beat, and it
 still survives.
 

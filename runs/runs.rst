@@ -217,3 +217,43 @@ reached does not give.
      - 0
      - 888,178
      - Release 1.1 under the corrected block limits. A1 in the same run, the figures of release 1.0; SIGNOFF PASS, 30 checks; --release SIGNOFF PASS, 31; GDS XOR PASS.
+   * - a0-rebuild
+     - fd0e953
+     - GDS, ECO rounds, antenna closure, views, sign-off
+     - +0.690
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 888,178
+     - Revision B0, first pass. A0 built again from its release sources in an empty build folder, as in the first B0 session at 9d077bf; SIGNOFF PASS, 30 checks, record 22 of 22, and A1 cut from it SIGNOFF PASS, 31; A0's power in both windows at bc83980.
+   * - b0-1
+     - 29ce3c3
+     - GDS, ECO rounds, antenna closure, views, sign-off
+     - +0.608
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - \-
+     - Revision B0, first pass. B0 with its tree at 200 um between buffers; SIGNOFF FAIL on five clock roots over the fanout limit and on record (no B0 row yet); 97.30 mW in the coef window.
+   * - b0-2
+     - 0f77988
+     - global route
+     - +0.244
+     - 0
+     - +0.096
+     - 0
+     - \-
+     - \-
+     - Revision B0, first pass. B0 with 100 um between buffers again; not taken further on its machine.
+   * - b0-3
+     - fd0e953
+     - GDS, ECO rounds, antenna closure, views, sign-off
+     - +0.570
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 888,323
+     - Revision B0, first pass. B0 of commit 0f77988's sources from an empty build folder; sign-off setup +0.231 ns, hold +0.062 ns, 98.38 mW in the coef window, 56.49 mW in the workload run; SIGNOFF FAIL on two stale pending rows alone with B0's figures recorded, then SIGNOFF PASS, 31 checks, at 09a9954.

@@ -34,6 +34,12 @@ fill in the same folder.
 - The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill. The spare map came out unchanged.
 - `signoff run --release`, the release bars with nothing open, is **SIGNOFF PASS** for both revisions: A0 30 checks passed, A1 31, each with `record` finding its 22 figures within 2% of runs/signoff.csv (run record, section 7). These ran on a build of the same layout, whose GDS is equal record for record to the release run's but for the header dates; at a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the `--record` runs ran.
 
+- With revision B0 beside them, A0 and A1 were built again from commit
+  fd0e953 in an empty build folder and signed off without `--record`: A0
+  **SIGNOFF PASS** (30 checks), A1 **SIGNOFF PASS** (31), each with `record`
+  finding its 22 figures within 2% of runs/signoff.csv (Revision B0, first
+  pass, section 6).
+
 Release 1.0 left both revisions SIGNOFF OPEN on the kit's TopMetal2 density
 rule (TM2.c, at least 25% on the block) alone. Its locked limits asked for
 the kit's density rules, which hold a whole filled chip, while TopMetal2
@@ -91,6 +97,53 @@ Open items beyond the table:
   congestion estimate (Lane column fences tried at placement, section 3).
 - The design is one flat level, so no flat-timing script is needed.
 
+## Revision B0
+
+Revision B0 is an all-layer revision of A0 for lower power, in A0's die: the
+same function, ports, clocks, modes, latency, throughput, die, core, macro
+placement, pins, spare reserve and scan. It is built as a patched copy in
+`build/b0` (`make b0`, patches in `b0/`), so A0's `rtl/`, `flow/` and
+`constraints/` stay as released, and it is signed off with
+`signoff/cdfe_b0.toml`, which holds B0 to A0's final database in its
+`[frozen]` table. B0 reads the coefficient macros only for rows with COEF_EN
+set and a delay bank only for beats that are sent out, asserts that power
+intent in its RTL (specification, section 15), and builds its clock tree on
+smaller buffers without dummy loads. Its power is judged in the coef run's
+window at full rate with COEF_EN set. The run record is Revision B0, first
+pass (runs/b0_first_pass.rst).
+
+![Routed B0, coloured by unit](doc/images/cdfe_b0_routed.png)
+
+Routed layout of revision B0, run b0-3, in A0's die with A0's macros and
+pins, coloured as the picture of A0 above.
+
+- A0's power in that window is **120.78 mW** (104.77 mW in the workload run,
+  the released figure), so B0's goal, nine tenths of it, is 108.7 mW
+  (record, section 1; runs a0-power-coef and a0-power-workload at commit
+  bc83980 on A0's rebuilt release layout).
+- Run b0-3 (commit fd0e953, `make b0-signoff FLOW_CORES=8`): B0 draws
+  **98.38 mW** in the coef window and 56.49 mW in the workload run. The
+  clock network gives 21.0 mW of the 22.4 mW saved in the coef window, and
+  the coefficient reads that B0 leaves out with COEF_EN clear 22.8 mW of the
+  workload run's 48.3 mW (record, section 5.3).
+- B0 is **SIGNOFF PASS** on run b0-3's layout: `make b0-signoff` at commit
+  09a9954 passed 31 checks, among them frozen (A0's outline, pins, pin order
+  and ports), slack (setup +0.231 ns at slow, hold +0.062 ns at fast),
+  clocks, electrical, ir (0.099%), drc, lvs, equiv, faults (12 power faults,
+  each caught by an assertion) and goals, with signoff/pending empty
+  (record, section 5.2). The first whole run on the same layout failed only
+  on two pending rows left from run b0-1, which no longer failed, and wrote
+  B0's figures to runs/signoff.csv; the second wrote the same figures.
+- Open for B0: the locked limits record B0's power with no bound yet; the
+  bound of 108.7 mW is to be set from A0's 120.78 mW. B0's setup margin is
+  +0.231 ns against A0's +0.480 ns, most of the difference being skew
+  between gated branches of the smaller clock tree (record, section 5.2). The timer counts the
+  delay macros at about half their access energy in both revisions (record,
+  section 1.5). B0's mutants 91, 107 and 109 survive, since the mutants check
+  runs without assertions; the faults check stands in for power intent. The
+  release run that builds and signs off A0, A1 and B0 together (record,
+  section 7) has not been run.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 03c934d (gain width 10). The pass-2 layout was
@@ -114,7 +167,7 @@ check-floorplan`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): model tests, golden vectors, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | the landing checks that CI runs (`.ci/run`): model tests, golden vectors, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database, and B0's bench on its patched copy |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each keeps its database in `build/flow/` and runs again only when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make antenna`, `make final`, `make clock-report` | clock tree and repair, routing, the ECO on the routed block, antenna closure, fill and GDS, and the skew and insertion report |
 | `make eco` | slew, capacitance, setup and hold repair on the routed block's extracted wires, in rounds until no miss is left, and the reroute of what changed |
@@ -124,6 +177,11 @@ check-floorplan`).
 | `make check-floorplan`, `make check-final` | hold the placed database to the floorplan, spare and scan targets, and the final database to the spare share and reach over every placed cell |
 | `make a1`, `make a1-bench`, `make a1-synth` | the A1 RTL, bench and model as the patches in `eco/` applied to a copy in `build/a1`, its bench runs, and its synthesis |
 | `make respin`, `make a1-final`, `make a1-views`, `make a1-signoff` | revision A1 on the A0 final database (flow/respin.tcl), its fill and GDS, its hand-off views, and its checks and sign-off (`signoff/cdfe_a1.toml`) |
+| `make b0`, `make b0-bench`, `make b0-function` | the B0 copy in `build/b0` (patches in `b0/`, design file `build/b0/signoff.json`), its bench, and its bench, coverage and mutants |
+| `make b0-synth`, `make b0-place`, `make b0-cts`, `make b0-final`, `make b0-views` | B0's layout in `build/b0/build`, in A0's die and core read from A0's floorplan (`make floorplan` first) |
+| `make b0-frame`, `make b0-frame-fault`, `make b0-check` | B0's die, core, pins and macros against A0's final database, the same check failing on a moved pin, and B0's floorplan, reset, clock and scan checks |
+| `make b0-signoff` | B0's whole `signoff run signoff/cdfe_b0.toml --record`, after its layout, views and checks |
+| `scripts/stage_power.sh DB`, `scripts/power_breakdown.py` | the coef window's power of a placed or clock-tree database, and power by part, unit, clock kind and SRAM from a power folder |
 | `make gds-xor`, `make spare-map` | the layer-by-layer XOR of the A0 and A1 GDS, and the CDFE spare cell map in `doc/` |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
@@ -149,4 +207,5 @@ SG13G2 kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog, KLayout, and Python
 | `flow/` | ORFS configuration and the floorplan, grid, scan, spare and placement scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `b0/` | revision B0: RTL, clock and frame patches, power faults, and its make targets |
 | `runs/` | run table and run records |
