@@ -133,7 +133,9 @@ pins, coloured as the picture of A0 above.
   each caught by an assertion) and goals, with signoff/pending empty
   (record, section 5.2). The first whole run on the same layout failed only
   on two pending rows left from run b0-1, which no longer failed, and wrote
-  B0's figures to runs/signoff.csv; the second wrote the same figures.
+  B0's figures to runs/signoff.csv; the second wrote the same figures, and
+  a third without `--record` (commit e9423cb) was SIGNOFF PASS with 32
+  checks, `record` finding 22 of 22 figures within 2% of that file.
 - Open for B0: the locked limits record B0's power with no bound yet; the
   bound of 108.7 mW is to be set from A0's 120.78 mW. B0's setup margin is
   +0.231 ns against A0's +0.480 ns, most of the difference being skew
