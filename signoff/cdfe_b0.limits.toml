@@ -131,8 +131,9 @@ max    = 3031713
 # ------------------------------------------------------------------------------
 
 # Full rate with the column coefficients in use, the bench's coef run in the
-# window that it marks. The bound, a tenth below revision A0's figure in this
-# window, is added once that figure has been measured on the released build.
+# window that it marks. Revision A0's release layout draws 120.78 mW in this
+# window (run record "Revision B0, first pass", section 1); the bound is a
+# tenth below that figure.
 [power]
 workload = "test=coef"
 from_ns  = "coef_power_from_ns"
@@ -140,3 +141,4 @@ to_ns    = "coef_power_to_ns"
 
 [[goal]]
 figure = "power_mw"
+max    = 108.7
