@@ -128,3 +128,23 @@ named by their ``+test=`` argument.
      - serious
      - B0 has its own targets and build folder, A0 and B0 are built side by side, and at most two sign-offs run at a time, A0 with B0 and then A1.
      - Stage wall times and the release order in Revision B0, first pass, section 7.
+   * - R22
+     - B0's setup at slow fell from A0's +0.480 ns to +0.231 ns. The worst path, ``g_lane[6].u_lane/cds[4]`` to ``u_estimator/clip_value[86]``, loses 0.54 ns to skew between the lane's gated branch (3.016 ns) and the estimator's clip gate (2.475 ns), and its launching ``sdfrbpq_1`` drives 177.9 fF at 1.12 ns slew. The pix_clk port registers lie up to 0.390 ns from their mean arrival (A0: 0.149 ns), which the ADC and formatter interfaces see.
+     - serious
+     - B0's clock-tree stage gets three steps after the SRAM taps (``flow/useful_skew.tcl`` in B0's copy): port registers more than 0.12 ns late have their leaf buffer or branch gate hung higher up the tree; gated branches whose capture slack is short and launch slack long get buffers before their gate (useful skew), within the hold slack into them; and drivers slewing over 0.5 ns on paths within 0.8 ns of setup slack take the next stronger cell. Each step is judged on the clock-tree database with its stage power and slack.
+     - B0's closing sign-off (slack, clocks) and the project's clock report, with each step's figures and cost in mW (Revision B0, closure).
+   * - R23
+     - The sign-off's mutant runs simulate the RTL as synthesis reads it, without assertions, so B0's assertions cannot kill the mutant survivors as B0's plan asked.
+     - serious
+     - The sign-off's faults check plants twelve power faults in B0's RTL and requires the bench to fail on each; B0's survivors 14, 91, 107 and 109 stay listed with their reasons.
+     - Faults 12 of 12 in B0's sign-off, each caught by its assertion (Revision B0, first pass, section 5.4; Revision B0, closure).
+   * - R24
+     - Release 1.1's ``--release`` runs judged a second build of the same layout, not the release run's own.
+     - moderate
+     - ``make signoff`` builds A0, A1 and B0 and runs each revision's ``--release`` sign-off on that same build, and what ``--release`` leaves out (the kit's extra DRC rules on a block of over 10,000 cells) runs on the same build with its own ``--out``.
+     - The release 1.2 run record.
+   * - R25
+     - The power check weighs a macro's clock-pin states by the product of its enables' duties, as if they were independent, so it counts the delay macros at about half their access energy (B0 4.86 mW against 10.40 mW from its accesses, A0 5.97 mW against 11.71 mW) and the coefficient macros about 0.7 mW low.
+     - moderate
+     - The README gives A0's and B0's power both as the sign-off gives it and counted from the simulated accesses with the Liberty energies; the goal is judged on the sign-off's figure and checked on the access count.
+     - README, Power; Revision B0, closure.

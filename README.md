@@ -175,10 +175,12 @@ check-floorplan`).
 | `make eco` | slew, capacitance, setup and hold repair on the routed block's extracted wires, in rounds until no miss is left, and the reroute of what changed |
 | `make antenna` | antenna repair on the detailed wires after the ECO, diodes first and then a change of layer, until no net is over the ratio; `make final` reads its database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, the SDC of each mode and the pin table |
-| `make signoff` | rebuilds both revisions and their views, runs the project's own checks, the whole `signoff run --record` of A0 and, beside it, the A1 respin and sign-off (`make a1-signoff`), then the GDS XOR and the spare map |
+| `make signoff` | the release run: from an empty build folder, builds A0 and B0 side by side, runs each revision's own checks, cuts A1 from A0's final database, signs off A0, A1 and B0 with `--release` on that build, at most two at a time, runs each revision's DRC with the kit's extra rules (which a release of over 10,000 cells leaves out) with its own `--out`, then the GDS XOR and the spare map |
+| `make a0-signoff` | A0's layout, views and own checks, and its whole `signoff run --record`, which writes its figures to runs/signoff.csv |
+| `make path-classes PATHS_DB=... [PATHS_SPEF=...]` | the worst setup path to each endpoint by launching and capturing unit, with each class's clock arrivals and skew, at slow |
 | `make check-floorplan`, `make check-final` | hold the placed database to the floorplan, spare and scan targets, and the final database to the spare share and reach over every placed cell |
 | `make a1`, `make a1-bench`, `make a1-synth` | the A1 RTL, bench and model as the patches in `eco/` applied to a copy in `build/a1`, its bench runs, and its synthesis |
-| `make respin`, `make a1-final`, `make a1-views`, `make a1-signoff` | revision A1 on the A0 final database (flow/respin.tcl), its fill and GDS, its hand-off views, and its checks and sign-off (`signoff/cdfe_a1.toml`) |
+| `make respin`, `make a1-final`, `make a1-views`, `make a1-check`, `make a1-signoff` | revision A1 on the A0 final database (flow/respin.tcl), its fill and GDS, its hand-off views, its reset check and scan flush, and those checks with its whole sign-off `--record` (`signoff/cdfe_a1.toml`) |
 | `make b0`, `make b0-bench`, `make b0-function` | the B0 copy in `build/b0` (patches in `b0/`, design file `build/b0/signoff.json`), its bench, and its bench, coverage and mutants |
 | `make b0-synth`, `make b0-place`, `make b0-cts`, `make b0-final`, `make b0-views` | B0's layout in `build/b0/build`, in A0's die and core read from A0's floorplan (`make floorplan` first) |
 | `make b0-frame`, `make b0-frame-fault`, `make b0-check` | B0's die, core, pins and macros against A0's final database, the same check failing on a moved pin, and B0's floorplan, reset, clock and scan checks |
