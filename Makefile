@@ -90,8 +90,8 @@ signoff:
 	  && $(B0_RELEASE) --only drc --out $(B0_PATH)/signoff/extra-drc \
 	  && $(A1_RELEASE) --only drc --out $(RELEASE_OUT)/a1-extra-drc; } > build/release-lane2.log 2>&1 & lane2=$$!; \
 	  $(SIGNOFF) -j $(SIGNOFF_CORES) --release --out $(RELEASE_OUT)/a0-release; a0_status=$$?; \
-	  while [ ! -s build/release-a1-cut.status ]; do sleep 30; done; \
-	  if [ "$$(cat build/release-a1-cut.status)" = 0 ]; then \
+	  while [ ! -s build/release-a1-cut.status ] && kill -0 $$lane2 2>/dev/null; do sleep 30; done; \
+	  if [ "$$(cat build/release-a1-cut.status 2>/dev/null)" = 0 ]; then \
 	    $(A1_RELEASE) --release --out $(RELEASE_OUT)/a1-release; a1_status=$$?; \
 	  else echo "A1's cut or checks failed: A1 is not signed off"; a1_status=1; fi; \
 	  $(SIGNOFF) -j $(SIGNOFF_CORES) --only drc --out $(RELEASE_OUT)/a0-extra-drc; a0_drc_status=$$?; \

@@ -547,6 +547,7 @@ def main():
     # SRAMs
     frequency = 1e9 / arguments.period_ns
     rows = []
+    measured_sum = simulated_sum = 0.0
     for name in sorted(units["coefficient SRAMs"] + units["delay SRAMs"]):
         macro = instances[name]["cell"]
         energy = sram_energies(macro)
@@ -560,16 +561,25 @@ def main():
             if reads is None or writes is None:
                 fail(f"the activity has no A_REN or A_WEN of {name}")
             simulated = frequency * (reads * energy["read"] + writes * energy["write"])
+            simulated_sum += simulated
             row += [f"{reads:.3f}", f"{writes:.3f}", milliwatts(simulated)]
         else:
             row += ["-", "-", "-"]
         row.append(milliwatts(instances[name]["total_w"]))
+        measured_sum += instances[name]["total_w"]
         rows.append(row)
     table("SRAMs: accesses per cycle and power (mW); full rate is the specification's pattern, simulated is the enables' duty",
           ["SRAM", "Size", "Reads", "Writes", "Full rate", "Reads", "Writes", "Simulated", "Measured"], rows)
     for macro in (COEF_MACRO, DELAY_MACRO):
         energy = sram_energies(macro)
         print(f"  {macro}: read {energy['read'] * 1e12:.3f} pJ, write {energy['write'] * 1e12:.3f} pJ (Liberty, typical)")
+    # The timer weighs a macro's clock-pin states by the product of its enables'
+    # duties; the access count takes each macro at its simulated reads and
+    # writes times the Liberty energies instead, all else as measured.
+    if activity:
+        print(f"  SRAMs {measured_sum * 1e3:.3f} mW as measured, {simulated_sum * 1e3:.3f} mW from the simulated accesses;"
+              f" total {total * 1e3:.3f} mW as measured, {(total - measured_sum + simulated_sum) * 1e3:.3f} mW"
+              " with the SRAMs counted from their accesses")
 
     # Buses and long nets
     def route_units(route):
