@@ -527,7 +527,43 @@ PASS, A0 with 29 checks passed and A1 with 30, and the ``--release`` checks
 are SIGNOFF PASS for both (Release 1.1 under the corrected block limits,
 sections 5 to 7).
 
-7 Provided by chip integration
+7 Revision B0
+=============
+
+Revision B0 is an all-layer revision of A0 for lower power, with the same
+function, ports, clocks, modes, latency and throughput (specification,
+section 15). It is built in A0's die: the die, core, macro placement and pins
+come from A0's floorplan, and B0's constraints are A0's files unchanged, so
+sections 2 to 4 hold for B0 as they stand, with the clock arrivals of the
+next table in place of A0's. The sign-off's ``frozen`` check holds B0's
+outline, pins, pin order and ports to A0's final database, and ``make
+b0-frame`` finds B0's die, core, 441 ports with their pin shapes and eight
+macros equal to A0's. The bench runs on B0's RTL and netlists give 20 cycles
+of latency on every beat and 264 cycles a row, as in A0 (Revision B0,
+closure, section 5). The pin definitions script writes B0's pin table from
+its final database (439 pins, ``make b0-views``).
+
+B0's views are made by ``make b0-views`` in ``build/b0/build/views/``, in the
+form of section 5. Its clock tree differs from A0's, so its Liberty models
+and its mean clock arrivals differ:
+
+.. table:: Mean clock arrival at the registers, B0 (run b0-4's sign-off)
+
+   ========  ========  ========  ========
+   Clock     Slow      Typical   Fast
+   ========  ========  ========  ========
+   pix_clk   2.771 ns  1.718 ns  1.141 ns
+   apb_pclk  1.551 ns  0.966 ns  0.642 ns
+   ========  ========  ========  ========
+
+The port budgets of section 4.2 count from these arrivals. At the slow corner
+B0's port registers lie within 0.298 ns of the mean for ``pix_clk`` and
+0.263 ns for ``apb_pclk`` in the sign-off's measure (A0: 0.217 and 0.178 ns);
+the earliest pix_clk port registers are the ADC capture registers. These are
+run b0-4's figures; release 1.2, whose build gives B0's views of record, has
+not been run.
+
+8 Provided by chip integration
 ==============================
 
 The block relies on the chip for the following.

@@ -808,3 +808,26 @@ The mutant runs of sign-off also simulate the RTL as Yosys
 reads it, without assertions, so a mutant that changes only an SRAM or
 clock-gate enable is not caught there by these assertions (CDFE verification,
 section 3).
+
+15.4 Clock tree
+---------------
+
+B0's clock tree is built on ``sg13g2_buf_8`` trunk buffers and leaf buffers
+sized down to the clock-pin slew limit, without dummy loads. Smaller
+buffers leave more of the insertion delay to the tree builder's own
+balancing, so B0's clock-tree stage holds three targets of its own, each
+judged on the timer as it builds:
+
+- The pix_clk registers that meet a port lie within 0.12 ns of their mean
+  arrival at slow on the clock-tree database, as A0's tree gave them, so
+  that the port budgets of section 4 count from one arrival.
+- A gated branch may be clocked later than the tree builder left it, by a
+  buffer before its gate, where the setup slack of the paths it captures is
+  short and that of the paths it launches is long, as long as the hold slack
+  of the paths it captures stays positive before hold repair. Branches that
+  hold port registers are not moved this way.
+- A driver whose output slews over 0.5 ns at slow on a path within 0.8 ns of
+  the setup limit takes the next stronger cell of its family.
+
+These steps aim at A0's setup margin and port-register spread within
+the power bound; the figures reached are in Revision B0, closure.

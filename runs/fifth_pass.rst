@@ -37,7 +37,8 @@ to 2% or more, and with ``CHECK_STAGE=final`` (``make check-final``, part of
 fill and decaps, clock buffers, hold and ECO buffers and diodes included.
 The utilization target is judged at placement only, and the scan chain trace
 now follows hold cells as well as buffers. On the final database of pass 4
-the new check fails as it should:
+the new check fails as it should (the path is given relative to the
+checkout):
 
 ::
 
@@ -45,7 +46,7 @@ the new check fails as it should:
    FAIL  spare area             17516 um2, 1.75% of 1000411 um2 of standard cells with the spares, 2% or more wanted
    PASS  spare reach            every one of 64730 placed cells within 60 um, farthest 56.9 um
    PASS  scan chains            lengths 743 743 743 743 744 740 745 737 258, 0 flops on no chain
-   FLOORPLAN CHECK FAIL: 1 of the checks above failed on /var/cache/cdfe-clean/build/flow/final.odb
+   FLOORPLAN CHECK FAIL: 1 of the checks above failed on build/flow/final.odb
 
 The outline stays the locked one, sized from the synthesized area with the
 2% plan, so the added spare area raises the starting utilization. The

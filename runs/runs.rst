@@ -257,3 +257,13 @@ reached does not give.
      - 0
      - 888,323
      - Revision B0, first pass. B0 of commit 0f77988's sources from an empty build folder; sign-off setup +0.231 ns, hold +0.062 ns, 98.38 mW in the coef window, 56.49 mW in the workload run; SIGNOFF FAIL on two stale pending rows alone with B0's figures recorded, then SIGNOFF PASS, 31 checks, at 09a9954.
+   * - b0-4
+     - 113fded
+     - GDS, ECO rounds, antenna closure, views, sign-off
+     - +0.699
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 888,323
+     - Revision B0, closure. B0 with the clock-tree stage's port, useful-skew and slow-driver steps, on b0-3's placement; clock-tree stage setup +0.573 ns; sign-off setup +0.484 ns, hold +0.068 ns, 98.49 mW in the coef window under the locked 108.7 mW, 56.60 mW in the workload run; SIGNOFF PASS, 31 checks, with ``--record`` at 569a0bf.
