@@ -132,7 +132,7 @@ named by their ``+test=`` argument.
      - B0's setup at slow fell from A0's +0.480 ns to +0.231 ns. The worst path, ``g_lane[6].u_lane/cds[4]`` to ``u_estimator/clip_value[86]``, loses 0.54 ns to skew between the lane's gated branch (3.016 ns) and the estimator's clip gate (2.475 ns), and its launching ``sdfrbpq_1`` drives 177.9 fF at 1.12 ns slew. The pix_clk port registers lie up to 0.390 ns from their mean arrival (A0: 0.149 ns), which the ADC and formatter interfaces see.
      - serious
      - B0's clock-tree stage gets three steps after the SRAM taps (``flow/useful_skew.tcl`` in B0's copy): port registers more than 0.12 ns late have their leaf buffer or branch gate hung higher up the tree; gated branches whose capture slack is short and launch slack long get buffers before their gate (useful skew), within the hold slack into them; and drivers slewing over 0.5 ns on paths within 0.8 ns of setup slack take the next stronger cell. Each step is judged on the clock-tree database with its stage power and slack.
-     - B0's closing sign-off (slack, clocks) and the project's clock report, with each step's figures and cost in mW (Revision B0, closure).
+     - B0's closing sign-off, run b0-4 (slack +0.484 ns; clocks, port-register skew 0.298 ns in the sign-off's measure, still above A0's 0.217 ns) and the project's clock report (0.103 ns against A0's 0.149 ns), with each step's figures and cost in mW (Revision B0, closure, sections 3 to 5).
    * - R23
      - The sign-off's mutant runs simulate the RTL as synthesis reads it, without assertions, so B0's assertions cannot kill the mutant survivors as B0's plan asked.
      - serious
@@ -142,7 +142,7 @@ named by their ``+test=`` argument.
      - Release 1.1's ``--release`` runs judged a second build of the same layout, not the release run's own.
      - moderate
      - ``make signoff`` builds A0, A1 and B0 and runs each revision's ``--release`` sign-off on that same build, and what ``--release`` leaves out (the kit's extra DRC rules on a block of over 10,000 cells) runs on the same build with its own ``--out``.
-     - The release 1.2 run record.
+     - The release 1.2 run record; the release run has not been made yet, and ``make signoff`` as written is described in Revision B0, closure, section 7.
    * - R25
      - The power check weighs a macro's clock-pin states by the product of its enables' duties, as if they were independent, so it counts the delay macros at about half their access energy (B0 4.86 mW against 10.40 mW from its accesses, A0 5.97 mW against 11.71 mW) and the coefficient macros about 0.7 mW low.
      - moderate
