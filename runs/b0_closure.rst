@@ -538,13 +538,23 @@ after both lanes have ended.
 From the times measured (A0 77 min and B0 86 min of layout side by side in
 the first pass, whole sign-offs of 46 to 56 min, of which the drc check with
 the extra rules takes about 40 min, A1's cut 26 min), the run should take
-about four and a half hours. Only ``make a1-check`` has been run on its own
+about four to four and a half hours. Only ``make a1-check`` has been run on its own
 (on the first pass's A1 build: reset check and scan flush pass); the target
 as a whole has not been run.
 
-A ``--release`` run of B0 on run b0-4's layout (``build/b0/signoff/release-
-preview``) was started after the recording run, as a preview of the release
-bars; its result is in section 8.
+As a preview of the release bars, ``signoff run signoff/cdfe_b0.toml -D
+b0=build/b0 -j 10 --release --out build/b0/signoff/release-preview`` ran on
+run b0-4's layout at commit b9ccb1a, from 03:18 to 03:39 (21 min, beside CI):
+SIGNOFF PASS, 32 checks passed, ``record`` finding 22 of 22 figures within
+2% of runs/signoff.csv. Its drc check (878 s) notes that the kit's extra
+rules were not run, as at any release of over 10,000 cells; the recording
+run of section 5 ran them on the same layout and passed. This is not the
+release run: that judges the release run's own build.
+
+With a ``--release`` sign-off at about 21 min and an extra-rule DRC at about
+40 min, lane 2 (A1's cut 26 min, B0's release, B0's and A1's extra DRC) is the
+longer lane at about 127 min, so the whole run should take about four hours
+after the 86 min of layout.
 
 8 Not checked or open
 =====================

@@ -166,7 +166,9 @@ Open for B0:
   folder that builds A0, A1 and B0, signs each off with `--release` on that
   build, runs the kit's extra DRC rules on the same build and then the GDS
   XOR and the spare map (record, section 7). B0's hand-off views of record
-  will come from it.
+  will come from it. A `--release` run of B0 on run b0-4's own layout, as a
+  preview and not the release, was SIGNOFF PASS with 32 checks and `record`
+  22 of 22.
 - In the sign-off's own port-register measure B0's pix_clk registers lie
   0.298 ns from the mean at slow against A0's 0.217 ns, set by the ADC
   capture branch, which routing leaves 0.30 ns early; the project's clock
