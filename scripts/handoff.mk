@@ -19,7 +19,7 @@ SPARE_OUT   ?= doc/spare_map.rst
 handoff_input = @test -n "$(2)" || { echo "$(1) is not set"; exit 1; }; \
 	test -s "$(2)" || { echo "$(1) $(2) not found"; exit 1; }
 
-.PHONY: gds-xor spare-map
+.PHONY: gds-xor spare-map antenna-strict
 
 gds-xor:
 	$(call handoff_input,A0_GDS,$(A0_GDS))
@@ -34,3 +34,12 @@ spare-map:
 	$(if $(SPARE_A1_DB),$(call handoff_input,SPARE_A1_DB,$(SPARE_A1_DB)))
 	cd $(HANDOFF_ROOT) && env SPARE_A0_DB=$(abspath $(SPARE_A0_DB)) SPARE_A1_DB=$(abspath $(SPARE_A1_DB)) SPARE_OUT=$(abspath $(SPARE_OUT)) \
 	  openroad -exit -no_splash scripts/spare_map.tcl
+
+# The kit's antenna deck without its credit for a driver that only a higher
+# metal joins, a probe beside the sign-off (scripts/antenna_strict.sh), on
+# ANTENNA_GDS, A0's final GDS unless set
+ANTENNA_GDS ?= $(A0_GDS)
+ANTENNA_OUT ?= $(HANDOFF_ROOT)/build/antenna-strict
+antenna-strict:
+	$(call handoff_input,ANTENNA_GDS,$(ANTENNA_GDS))
+	cd $(HANDOFF_ROOT) && scripts/antenna_strict.sh $(abspath $(ANTENNA_GDS)) $(abspath $(ANTENNA_OUT))
