@@ -142,7 +142,7 @@ named by their ``+test=`` argument.
      - Release 1.1's ``--release`` runs judged a second build of the same layout, not the release run's own.
      - moderate
      - ``make signoff`` builds A0, A1 and B0 and runs each revision's ``--release`` sign-off on that same build, and what ``--release`` leaves out (the kit's extra DRC rules on a block of over 10,000 cells) runs on the same build with its own ``--out``.
-     - The release 1.2 run record; the release run has not been made yet, and ``make signoff`` as written is described in Revision B0, closure, section 7.
+     - Run release-1.2 (Release 1.2 of revisions A0, A1 and B0, sections 5 and 6): ``--release`` SIGNOFF PASS for A0 (30 checks), A1 (31) and B0 (32) on the release run's own build, and each revision's DRC with the extra rules passing on the same build.
    * - R25
      - The power check weighs a macro's clock-pin states by the product of its enables' duties, as if they were independent, so it counts the delay macros at about half their access energy (B0 4.86 mW against 10.40 mW from its accesses, A0 5.97 mW against 11.71 mW) and the coefficient macros about 0.7 mW low.
      - moderate

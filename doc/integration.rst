@@ -560,8 +560,20 @@ The port budgets of section 4.2 count from these arrivals. At the slow corner
 B0's port registers lie within 0.298 ns of the mean for ``pix_clk`` and
 0.263 ns for ``apb_pclk`` in the sign-off's measure (A0: 0.217 and 0.178 ns);
 the earliest pix_clk port registers are the ADC capture registers. These are
-run b0-4's figures; release 1.2, whose build gives B0's views of record, has
-not been run.
+run b0-4's figures, which the ``--release`` sign-off of release 1.2 measured
+again on its own build.
+
+B0's views of record are those of the release 1.2 run's build (Release 1.2
+of revisions A0, A1 and B0, section 9): the GDS, the LEF, the netlist, the
+pin table, the SPEF and the Liberty model of each corner (slow, typ, fast;
+each model written with one corner loaded) and the SDC of each mode. The pin
+and latency definitions of sections 2 and 3 hold for B0 unchanged: its LEF
+and pin table are equal byte for byte to A0's, ``frozen`` holds its outline,
+pins, pin order and ports to A0's final database, and B0's bench runs give
+20 cycles from ADC port to output port on every beat. B0's SDC
+files differ from A0's only in the register pins that the port budgets name
+as their reference, since B0's netlist names its port registers
+differently.
 
 8 Provided by chip integration
 ==============================

@@ -563,7 +563,8 @@ after the 86 min of layout.
   folder with ``--release`` for A0, A1 and B0 on its own build, the extra
   DRC on the same build, the GDS XOR and the spare map, has not been run.
   B0's hand-off views of record will come from that run; run b0-4's are in
-  ``build/b0/build/views``.
+  ``build/b0/build/views``. (It was run afterwards as run release-1.2, at
+  commit 3e39ba6: Release 1.2 of revisions A0, A1 and B0.)
 - B0's port registers in the sign-off's measure: 0.298 ns at slow against
   A0's 0.217 ns, from the ADC capture branch arriving 0.30 ns before the mean
   (section 5). The project's clock report gives 0.103 ns.

@@ -267,3 +267,13 @@ reached does not give.
      - 0
      - 888,323
      - Revision B0, closure. B0 with the clock-tree stage's port, useful-skew and slow-driver steps, on b0-3's placement; clock-tree stage setup +0.573 ns; sign-off setup +0.484 ns, hold +0.068 ns, 98.49 mW in the coef window under the locked 108.7 mW, 56.60 mW in the workload run; SIGNOFF PASS, 31 checks, with ``--record`` at 569a0bf.
+   * - release-1.2
+     - 3e39ba6
+     - A0 and B0 from the RTL, A1 respin, views, sign-off, XOR
+     - +0.690
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 888,178
+     - Release 1.2 of revisions A0, A1 and B0. One ``make signoff`` from an empty build folder; A0 and B0 final databases equal byte for byte to those of A0's rebuild at fd0e953 and of b0-4 (B0's ECO setup +0.699, hold +0.053, area 888,323); ``--release`` SIGNOFF PASS for A0 (30 checks), A1 (31) and B0 (32) on that build; each revision's DRC with the kit's extra rules PASS on the same build; GDS XOR PASS, spare map unchanged; 3 h 59 min.

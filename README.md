@@ -19,27 +19,29 @@ control (brown), spare groups (black).
 
 ## Status
 
-Release 1.1 is commit 6f3ac71. Its release run, release-1.1 (run record
-Release 1.1 under the corrected block limits, section 4), is `make signoff
-FLOW_CORES=8 SIGNOFF_CORES=7` in a clean clone with a build folder that
-started empty. It built revision A0 from the RTL, cut revision A1 from the
-A0 final database, ran the project's own checks, signed off both revisions
-with `--record`, and ran the GDS XOR and the spare map. It started at commit
-3bd0997, whose fill check hung in a pool of forked workers; 6f3ac71 fills the
-layers in one process, with the same GDS, and the make ran again from the
-fill in the same folder.
+Release 1.2 is commit 3e39ba6. Its release run, release-1.2 (run record
+Release 1.2 of revisions A0, A1 and B0, runs/release_1_2.rst), is one `make
+signoff FLOW_CORES=8` in a clean clone with a build folder that started
+empty, from 04:09 to 08:09 UTC on 2026-12-23 (3 h 59 min, exit status 0). In that one build it
+made A0 and B0 from the RTL side by side, ran each revision's own checks, cut
+A1 from A0's final database, signed off all three revisions with `signoff
+run --release` on that build, at most two at a time, ran each revision's DRC
+with the kit's extra rules on the same build with its own `--out`, and then
+the GDS XOR and the spare map.
 
-- Revision A0 is **SIGNOFF PASS**: 29 checks passed, the lock and DRC with the kit's main deck and extra rules among them. Its figures equal those of release 1.0 in every digit that runs/signoff.csv holds.
-- Revision A1 is **SIGNOFF PASS**: 30 checks passed, with `frozen` (11 of 11, no cell added, removed, resized or moved), the A1 cell goals, `electrical` (19 of 19) and DRC with the extra rules among them. Its figures equal release 1.0's A1 row of runs/signoff.csv.
-- The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill. The spare map came out unchanged.
-- `signoff run --release`, the release bars with nothing open, is **SIGNOFF PASS** for both revisions: A0 30 checks passed, A1 31, each with `record` finding its 22 figures within 2% of runs/signoff.csv (run record, section 7). These ran on a build of the same layout, whose GDS is equal record for record to the release run's but for the header dates; at a release of over 10,000 cells the command leaves the kit's extra DRC rules out, which the `--record` runs ran.
+- Revision A0 is **SIGNOFF PASS** at the release bars: 30 checks passed, the lock and `record` (22 of 22 figures within 2% of runs/signoff.csv) among them. Its DRC with the kit's extra rules passes on the same build.
+- Revision A1 is **SIGNOFF PASS** at the release bars: 31 checks passed, with `frozen` (11 of 11: no cell added, removed, resized or moved), the A1 cell goals (8 of 8), `electrical` (19 of 19) and `record` (22 of 22) among them. Its DRC with the kit's extra rules passes on the same build.
+- Revision B0 is **SIGNOFF PASS** at the release bars under the locked power bound of 108.7 mW: 32 checks passed, with `frozen` (4 of 4: A0's outline, pins, pin order and ports), `faults` (12 of 12), the goals (5 of 5, power_mw 98.49) and `record` (22 of 22) among them. Its DRC with the kit's extra rules passes on the same build.
+- The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill. The spare map came out unchanged (320 groups, 35 spares used in A1, 2.01% left).
+- The A0 and B0 final databases of this run are equal byte for byte to those whose figures runs/signoff.csv holds (A0's release layout as rebuilt at commit fd0e953, on which A0's coef-window power was measured, and run b0-4), and every figure that the three `record` checks compared was repeated. The hand-off views of all three revisions come from this build (record, section 9).
 
-- Revision B0 is **SIGNOFF PASS** under the locked power bound of 108.7 mW: run b0-4's whole `signoff run signoff/cdfe_b0.toml --record` passed 31 checks with signoff/pending empty, setup +0.484 ns and hold +0.068 ns, 98.49 mW in the coef window (Revision B0, closure, section 5). Release 1.2, the one `make signoff` that builds and signs off A0, A1 and B0 with `--release` on its own build, has **not been run**; release 1.1 above is the release of record.
-- With revision B0 beside them, A0 and A1 were built again from commit
-  fd0e953 in an empty build folder and signed off without `--record`: A0
-  **SIGNOFF PASS** (30 checks), A1 **SIGNOFF PASS** (31), each with `record`
-  finding its 22 figures within 2% of runs/signoff.csv (Revision B0, first
-  pass, section 6).
+The figures of record in runs/signoff.csv are release-1.1's for A0 and A1
+(commit 6f3ac71, which repeated release-1.0's) and run b0-4's for B0 (B0
+sources of commit 113fded, Revision B0, closure). Release 1.1 (commit
+6f3ac71, run record Release 1.1 under the corrected block limits) signed off
+A0 and A1 with `--record`, and its `--release` checks ran on a second build
+of the same layout; release 1.2's `--release` checks judge the release run's
+own build.
 
 Release 1.0 left both revisions SIGNOFF OPEN on the kit's TopMetal2 density
 rule (TM2.c, at least 25% on the block) alone. Its locked limits asked for
@@ -52,12 +54,17 @@ specification's density targets, a point or more inside the kit's limits
 TopMetal2 empty (specification, section 14).
 
 The next table gives the requirements' targets against the measured figures
-of both revisions. Runs are named as in the Table of the CDFE implementation
-runs. Figures come from run release-1.1 (commit 6f3ac71), which repeats those
-of release-1.0 (commit d375aa8), unless another source is named; the RTL function figures are those of the RTL frozen at
-commit 75f1c65, and A1's of its patched copy. B0's figures come from run b0-4 (commit 569a0bf, whose B0 sources are
-113fded's), its whole `signoff run --record` on that layout (Revision B0, closure, sections 4 to 6); A0's coef-window power
-from `signoff run signoff/cdfe_a0_coef.toml --only power` on A0's rebuilt release layout at commit 2bc69c4.
+of the three revisions. Runs are named as in the Table of the CDFE
+implementation runs. The sign-off figures were measured again by run
+release-1.2 (commit 3e39ba6), whose `record` checks found every figure of
+runs/signoff.csv repeated; they are the recorded figures of run release-1.1
+(commit 6f3ac71, repeating release-1.0 of commit d375aa8) for A0 and A1 and
+of run b0-4 (commit 569a0bf, whose B0 sources are 113fded's; Revision B0,
+closure, sections 4 to 6) for B0, unless another source is named. The RTL
+function figures are those of the RTL frozen at commit 75f1c65, and A1's of
+its patched copy. A0's coef-window power comes from `signoff run
+signoff/cdfe_a0_coef.toml --only power` on A0's rebuilt release layout at
+commit 2bc69c4, whose final database (built at commit fd0e953) release-1.2 built again byte for byte.
 
 | Target | Requirement | A0 | A1 | B0 | Source | State |
 |---|---|---|---|---|---|---|
@@ -78,12 +85,12 @@ from `signoff run signoff/cdfe_a0_coef.toml --only power` on A0's rebuilt releas
 | Density | the specification's density targets, a point inside the kit's limits, TopMetal2 left to the die | every filled layer within its target: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | every filled layer within its target (fill check in `make b0-final`), TopMetal2 empty | fill check in `make final` and `make a1-final` (scripts/metal_fill.py) | met, with the kit's density rules judged on the die |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | 9 chains, 6,196 flops, every chain flushes on the final database | scripts/scan_flush.sh | met |
 | Function | bench, coverage, mutants | `bench` 14 of 14 items on the RTL, `gatesim` 20 of 20 on both netlists; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 14 of 14 on B0's RTL, `gatesim` 20 of 20; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 17 of 20; faults 12 of 12 power faults caught | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | SIGNOFF PASS, 29 checks passed (release-1.1); `--release` SIGNOFF PASS, 30 passed; 104.8 mW, 3.06 m of wire, 0 router violations | SIGNOFF PASS, 30 checks passed (release-1.1); `--release` SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 checks passed (run b0-4, `--record`); `--release` not yet run on a release build | `signoff run --record`, `--release` | met |
+| Sign-off | SIGNOFF PASS for A0 and A1 | `--release` SIGNOFF PASS, 30 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 29 passed (release-1.1); 104.8 mW, 3.06 m of wire, 0 router violations | `--release` SIGNOFF PASS, 31 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 30 passed (release-1.1) | `--release` SIGNOFF PASS, 32 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 31 passed (run b0-4) | `signoff run --release`, `--record` | met |
 | Power, B0 | at most 108.7 mW in the coef window, a tenth below A0's figure there (locked) | 120.78 mW in the coef window (127.25 mW with the SRAMs counted from their accesses); 104.77 mW in the workload run | \- | 98.49 mW in the coef window (104.77 mW with the SRAMs counted from their accesses); 56.60 mW in the workload run | `signoff` (`power`, `goals`), scripts/power_breakdown.py | met |
 
 Open items beyond the table:
 
-- The `--release` checks ran on the build of run record section 3 (commit 3bd0997), not on the release run's own build; that build's GDS equals the release run's record for record but the header dates, and its A0 database differs only in the pin order of three ECO nets.
+- The kit's antenna deck run without its credit for a driver that only a higher metal joins (`scripts/antenna_strict.sh`, a probe beside the sign-off) flags six SRAM input gates in A0 and A1 and none in B0 (Release 1.2 of revisions A0, A1 and B0, section 8). They lie on two nets, `u_coef_store/net13862` to `A_DIN[0]` of coefficient SRAMs 2 and 3 (cumulative ratio 204.6 against the rule's 200, almost all Metal2) and `u_delay_store/g_bank[1].g_ram[1].u_ram/net13679` to `A_DIN[10]` of that delay SRAM (204.4), each driven by a placement buffer and reaching no diode. The kit's deck and the router's antenna check, which the sign-off runs, pass them. They stay in the released layouts; a diode at each of the three pins, or a layer change on the Metal2 run, would clear them in a later revision.
 - Five mutants of the default draw survive in both revisions (CDFE
   verification, section 3). Four only waste power, an SRAM read or a register
   group clocked for nothing, and show only at the macros' enable pins and at
@@ -121,8 +128,9 @@ run's window at full rate with COEF_EN set.
 Routed layout of revision B0, run b0-4, in A0's die with A0's macros and
 pins, coloured as the picture of A0 above.
 
-The run records are Revision B0, first pass (runs/b0_first_pass.rst) and
-Revision B0, closure (runs/b0_closure.rst).
+The run records are Revision B0, first pass (runs/b0_first_pass.rst),
+Revision B0, closure (runs/b0_closure.rst), and Release 1.2 of revisions A0,
+A1 and B0 (runs/release_1_2.rst).
 
 - A0's power in that window is **120.78 mW** (104.77 mW in the workload run,
   the released figure), so B0's goal, nine tenths of it, is 108.7 mW, which
@@ -155,25 +163,35 @@ the delay macros at about half their access energy):
 | coef window (the goal's) | 120.78 mW | 127.25 mW | **98.49 mW** | 104.77 mW |
 | workload run | 104.77 mW | 112.80 mW | 56.60 mW | 62.08 mW |
 
+Power by part as the sign-off gives it (`scripts/power_breakdown.py` on each
+run's power folder, leakage inside each part; A1 is within 0.01 mW of A0 in
+the workload run):
+
+| Part | A0, coef | B0, coef | A0, workload | B0, workload |
+|---|---|---|---|---|
+| SRAM macros | 32.27 mW | 31.15 mW | 28.06 mW | 4.49 mW |
+| Clock network | 39.22 mW | 18.33 mW | 37.83 mW | 15.95 mW |
+| Sequential | 35.77 mW | 35.44 mW | 29.74 mW | 27.07 mW |
+| Combinational | 13.52 mW | 13.57 mW | 9.14 mW | 9.09 mW |
+| Total | 120.78 mW | 98.49 mW | 104.77 mW | 56.60 mW |
+
 The goal is judged on the sign-off's figure, 98.49 mW against 108.7 mW, and
 also holds on the access count (104.77 mW). Figures: run b0-4 and B0's
 workload run on its layout, and A0's two power runs at commit 2bc69c4
-(record, section 6).
+(Revision B0, closure, section 6).
+
+Release 1.2 signed B0 off at the release bars on the release run's own
+build (Status above; Release 1.2 of revisions A0, A1 and B0, section 5).
+B0's hand-off views of record are that build's, in `build/b0/build/views/`
+(same record, section 9).
 
 Open for B0:
 
-- Release 1.2 has not been run: the one `make signoff` from an empty build
-  folder that builds A0, A1 and B0, signs each off with `--release` on that
-  build, runs the kit's extra DRC rules on the same build and then the GDS
-  XOR and the spare map (record, section 7). B0's hand-off views of record
-  will come from it. A `--release` run of B0 on run b0-4's own layout, as a
-  preview and not the release, was SIGNOFF PASS with 32 checks and `record`
-  22 of 22.
 - In the sign-off's own port-register measure B0's pix_clk registers lie
   0.298 ns from the mean at slow against A0's 0.217 ns, set by the ADC
   capture branch, which routing leaves 0.30 ns early; the project's clock
   report gives 0.103 ns (A0 0.149 ns). Delaying the capture gate was not
-  tried (record, section 5).
+  tried (Revision B0, closure, section 5).
 - B0's mutants 14, 91, 107 and 109 survive, since the mutants check runs
   without assertions; the faults check stands in for power intent.
 
@@ -218,6 +236,7 @@ check-floorplan`).
 | `make b0-signoff` | B0's whole `signoff run signoff/cdfe_b0.toml --record`, after its layout, views and checks |
 | `scripts/stage_power.sh DB`, `scripts/power_breakdown.py` | the coef window's power of a placed or clock-tree database, and power by part, unit, clock kind and SRAM from a power folder |
 | `make gds-xor`, `make spare-map` | the layer-by-layer XOR of the A0 and A1 GDS, and the CDFE spare cell map in `doc/` |
+| `make antenna-strict [ANTENNA_GDS=...]` | the kit's antenna deck without its credit for a driver that only a higher metal joins (`scripts/antenna_strict.sh`), on A0's final GDS or the one named; a probe beside the sign-off, about 20 minutes on one thread |
 | `make scan-flush`, `make reset-check` | the scan flush through every chain, and the four-state reset check |
 | `make golden` | writes the golden vectors again from the reference model |
 
