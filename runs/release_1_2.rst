@@ -28,7 +28,9 @@ its own ``--out``, then the GDS XOR of A1 against A0 and the spare map. Every
 3e39ba6: A0's and A1's rows from release 1.1, B0's from run b0-4.
 
 Release 1.2 is commit 3e39ba6, the commit that this run built. The commits
-after it change only documents.
+after it change documents and add the antenna probe of section 8
+(scripts/antenna_strict.sh and its make target in scripts/handoff.mk), which
+no layout stage, view or sign-off reads.
 
 2 Stages
 ========
