@@ -33,7 +33,7 @@ the GDS XOR and the spare map.
 - Revision A1 is **SIGNOFF PASS** at the release bars: 31 checks passed, with `frozen` (11 of 11: no cell added, removed, resized or moved), the A1 cell goals (8 of 8), `electrical` (19 of 19) and `record` (22 of 22) among them. Its DRC with the kit's extra rules passes on the same build.
 - Revision B0 is **SIGNOFF PASS** at the release bars under the locked power bound of 108.7 mW: 32 checks passed, with `frozen` (4 of 4: A0's outline, pins, pin order and ports), `faults` (12 of 12), the goals (5 of 5, power_mw 98.49) and `record` (22 of 22) among them. Its DRC with the kit's extra rules passes on the same build.
 - The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill. The spare map came out unchanged (320 groups, 35 spares used in A1, 2.01% left).
-- The A0 and B0 final databases of this run are equal byte for byte to those whose figures runs/signoff.csv holds (A0's release layout as rebuilt at commit fd0e953, on which A0's coef-window power was measured, and run b0-4), and every figure that the three `record` checks compared was repeated. The hand-off views of all three revisions come from this build (record, section 9).
+- The A0 and B0 final databases of this run are equal byte for byte to those whose figures runs/signoff.csv holds (A0's release layout as rebuilt at commit fd0e953, on which A0's coef-window power was measured, and run b0-4), and every figure that the three `record` checks compared came out equal to runs/signoff.csv in every digit that the file keeps. The hand-off views of all three revisions come from this build (Release 1.2 of revisions A0, A1 and B0, section 9).
 
 The figures of record in runs/signoff.csv are release-1.1's for A0 and A1
 (commit 6f3ac71, which repeated release-1.0's) and run b0-4's for B0 (B0
