@@ -64,7 +64,8 @@
       "+test=black",
       "+test=banks",
       "+test=status",
-      "+test=golden"
+      "+test=golden",
+      "+test=update,tags,commit,breaks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,25 +3,24 @@
 # ==============================================================================
 
 diff --git a/design.json b/design.json
-index 4053f2a..7af48ef 100644
 --- a/design.json
 +++ b/design.json
-@@ -64,7 +64,9 @@
+@@ -64,8 +64,9 @@
        "+test=black",
        "+test=banks",
        "+test=status",
--      "+test=golden"
+-      "+test=golden",
+-      "+test=update,tags,commit,breaks"
 +      "+test=golden +golden=tests/cases/golden",
-+      "+test=clamp",
-+      "+test=flag"
++      "+test=update,tags,commit,breaks",
++      "+test=clamp,flag"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/cdfe_tb.sv b/tb/cdfe_tb.sv
-index 1753c4c..b0959c2 100644
 --- a/tb/cdfe_tb.sv
 +++ b/tb/cdfe_tb.sv
-@@ -499,6 +499,8 @@ module cdfe_tb;
+@@ -499,6 +499,8 @@
        capture_row.signal_sample[8*capture_row.beats + i] = int'(adc_signal_sample[12*i +: 12]);
      end
      capture_row.beats++;
@@ -30,7 +29,7 @@ index 1753c4c..b0959c2 100644
      if (capture_row.beats == BEATS) begin
        model.complete_row(capture_ctx, capture_row, -1);
        capture_active = 0;
-@@ -666,6 +668,10 @@ module cdfe_tb;
+@@ -666,6 +668,10 @@
          model.long_missing = 0;
        if (data[STATUS_ROW_ERROR])
          model.row_error = 0;
@@ -41,7 +40,7 @@ index 1753c4c..b0959c2 100644
      end else if (is_coef(addr)) begin
        index = (addr - ADDR_COEF) / 4;
        if (((coef.word[index] ^ data) & 32'h0FFFBFFF) != 0 && last_row_drive + BEATS + 2 >= apb_start_cycle
-@@ -798,6 +804,8 @@ module cdfe_tb;
+@@ -798,6 +804,8 @@
    endtask
  
    task automatic status_expect(bit [31:0] mask = 32'h37);
@@ -50,7 +49,7 @@ index 1753c4c..b0959c2 100644
      reg_expect(ADDR_PIX_STATUS, model.status_word(), mask);
    endtask
  
-@@ -1996,7 +2004,7 @@ module cdfe_tb;
+@@ -2016,7 +2024,7 @@
      status_expect();
      reg_write(ADDR_PIX_STATUS, 32'h3);
  
@@ -59,11 +58,10 @@ index 1753c4c..b0959c2 100644
      reg_write(ADDR_PIX_STATUS, 32'h1 << STATUS_RN_SATURATED);
      status_expect(32'hFFFFFFFF);
  
-@@ -2018,12 +2026,320 @@ module cdfe_tb;
-     estimator_expect();
+@@ -2372,11 +2380,319 @@
    endtask
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // clamp: bright-edge rows around the +-256 code limit of the row noise
 +  // --------------------------------------------------------------------------
 +
@@ -371,7 +369,7 @@ index 1753c4c..b0959c2 100644
 +    estimator_expect();
 +  endtask
 +
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
    // golden: vectors written by the reference model
    // --------------------------------------------------------------------------
  
@@ -381,7 +379,7 @@ index 1753c4c..b0959c2 100644
      bit [31:0]  sizes  [3];
      bit [47:0]  config_line;
      bit [199:0] adc_line;
-@@ -2032,6 +2348,8 @@ module cdfe_tb;
+@@ -2385,6 +2701,8 @@
      int         count;
      adc_beat_t  b;
  
@@ -390,20 +388,19 @@ index 1753c4c..b0959c2 100644
      file = $fopen({folder, "/sizes.hex"}, "r");
      if (file == 0) begin
        fail("golden vectors are missing");
-@@ -2181,6 +2499,8 @@ module cdfe_tb;
-       "banks":     test_banks();
-       "status":    test_status();
-       "golden":    test_golden();
-+      "clamp":     test_clamp();
-+      "flag":      test_flag();
-       default:     fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2542,6 +2860,8 @@
+         "update":    test_update();
+         "tags":      test_tags();
+         "commit":    test_commit();
++        "clamp":     test_clamp();
++        "flag":      test_flag();
+         default:     fail($sformatf("unknown test %s", names[i]));
+       endcase
  
 diff --git a/tb/cdfe_tb_pkg.sv b/tb/cdfe_tb_pkg.sv
-index 1eab956..b5fc230 100644
 --- a/tb/cdfe_tb_pkg.sv
 +++ b/tb/cdfe_tb_pkg.sv
-@@ -19,6 +19,7 @@ package cdfe_tb_pkg;
+@@ -19,6 +19,7 @@
    localparam int GAIN_BITS     = cdfe_pkg::GAIN_WIDTH;
    localparam int LATENCY       = 20;
    localparam int LATENCY_LIMIT = 22;
@@ -411,7 +408,7 @@ index 1eab956..b5fc230 100644
  
    // A commit or a pixel-reset reload is taken by every long frame start that
    // comes this many pixel cycles later, and by none that comes before it
-@@ -239,6 +240,17 @@ package cdfe_tb_pkg;
+@@ -239,6 +240,17 @@
    // Lane processing of one row
    // ==========================================================================
  
@@ -429,7 +426,7 @@ index 1eab956..b5fc230 100644
    class LaneResult;
      int     estimate;
      int     noise;
-@@ -278,7 +290,7 @@ package cdfe_tb_pkg;
+@@ -278,7 +290,7 @@
        sum += clamp(d - reference, -s.clip(), s.clip());
      end
      result.estimate = int'((sum + 32) >>> 6);
@@ -438,7 +435,7 @@ index 1eab956..b5fc230 100644
  
      // CDS, offset and gain
      for (int c = 0; c < COLUMNS; c++) begin
-@@ -413,6 +425,8 @@ package cdfe_tb_pkg;
+@@ -414,6 +426,8 @@
      int       output_row;
      bit       long_missing;
      bit       row_error;
@@ -447,7 +444,7 @@ index 1eab956..b5fc230 100644
      int       row_noise;
      bit       row_noise_known;
      int       serial;
-@@ -464,6 +478,8 @@ package cdfe_tb_pkg;
+@@ -466,6 +480,8 @@
        output_row         = 0;
        long_missing       = 0;
        row_error          = 0;
@@ -456,7 +453,7 @@ index 1eab956..b5fc230 100644
        row_noise          = 0;
        row_noise_known    = 1;
      endfunction
-@@ -539,6 +555,7 @@ package cdfe_tb_pkg;
+@@ -541,6 +557,7 @@
        bit [31:0] value = 0;
        value[STATUS_LONG_MISSING] = long_missing;
        value[STATUS_ROW_ERROR]    = row_error;
@@ -464,11 +461,10 @@ index 1eab956..b5fc230 100644
        value[STATUS_LONG_LIVE]    = live[0];
        value[STATUS_SHORT_LIVE]   = live[1];
        return value;
-@@ -619,6 +636,29 @@ package cdfe_tb_pkg;
-       return ctx;
+@@ -624,6 +641,29 @@
      endfunction
  
-+    // ------------------------------------------------------------------------
+     // ------------------------------------------------------------------------
 +    // Last OB beat
 +    // ------------------------------------------------------------------------
 +
@@ -491,10 +487,11 @@ index 1eab956..b5fc230 100644
 +        saturated = 1;
 +    endfunction
 +
-     // ------------------------------------------------------------------------
++    // ------------------------------------------------------------------------
      // Row end, whole or cut by a pixel reset at cycle cutoff
      // ------------------------------------------------------------------------
-@@ -757,6 +797,8 @@ package cdfe_tb_pkg;
+ 
+@@ -782,6 +822,8 @@
      int gap;
      int junk;
      int length;
@@ -503,7 +500,7 @@ index 1eab956..b5fc230 100644
    } row_plan_t;
  
    function automatic row_plan_t plan_row(int frame, bit short_row, int index, bit ob, bit frame_start);
-@@ -769,6 +811,8 @@ package cdfe_tb_pkg;
+@@ -794,6 +836,8 @@
      p.gap         = 0;
      p.junk        = 0;
      p.length      = BEATS;
@@ -512,7 +509,7 @@ index 1eab956..b5fc230 100644
      return p;
    endfunction
  
-@@ -875,6 +919,9 @@ package cdfe_tb_pkg;
+@@ -900,6 +944,9 @@
        int  rst;
        int  sig;
        int  c;
@@ -522,7 +519,7 @@ index 1eab956..b5fc230 100644
  
        row.short_row   = p.short_row;
        row.ob          = p.ob;
-@@ -915,6 +962,14 @@ package cdfe_tb_pkg;
+@@ -940,6 +987,14 @@
            foreach (forced_defects[i])
              if (forced_defects[i] == c)
                sig = ((p.index + c) % 2 == 0) ? 4095 : rst;

@@ -303,6 +303,7 @@ module cdfe (
     .ob_last             (ob_last),
     .lane_cds            (lane_cds),
     .active_valid        (active_valid),
+    .active_last         (active_last),
     .corrected_last      (corrected_last),
     .lane_corrected      (lane_corrected),
     .noise_broadcast     (noise_broadcast),

@@ -98,7 +98,10 @@ module cdfe_coef_store (
   logic [31:0] ram_write_data;
   logic        write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macros' enables clear on the clock from the synchronised reset, so
+  // a pixel reset never moves A_MEN or A_WEN inside the macros' setup and
+  // hold window, which would leave a coefficient word undefined.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_enable <= 4'b0000;
       ram_write  <= 1'b0;

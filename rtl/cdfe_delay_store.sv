@@ -23,12 +23,15 @@ module cdfe_delay_store (
   // Bank tags
   // ==========================================================================
 
-  // Tag layout {valid, parity, index}
+  // Tag layout {valid, parity, index}. A long row claims the older bank and
+  // gives it its own tag at its row start, so a long row that writes nothing
+  // still retires the tag of the row before. The write bank changes only at
+  // the row's first write, because the last beats of the long row before can
+  // still be on their way to the banks.
   logic [12:0] row_tag;
   logic [12:0] bank_tag [2];
   logic        bank_toggle;
   logic        next_bank;
-  logic [11:0] next_tag;
   logic        next_pending;
   logic        write_bank;
   logic        first_write;
@@ -39,7 +42,6 @@ module cdfe_delay_store (
   assign tag_match[0] = (bank_tag[0] == row_tag);
   assign tag_match[1] = (bank_tag[1] == row_tag);
 
-  // The first write of a long row claims its bank
   assign first_write = write_valid & (write_index == 8'd0) & next_pending;
   assign beat_bank   = first_write ? next_bank : write_bank;
 
@@ -47,24 +49,22 @@ module cdfe_delay_store (
     if (!rst_n) begin
       bank_toggle  <= 1'b0;
       next_bank    <= 1'b0;
-      next_tag     <= 12'd0;
       next_pending <= 1'b0;
       write_bank   <= 1'b0;
       bank_tag[0]  <= 13'd0;
       bank_tag[1]  <= 13'd0;
     end else begin
       if (row_start && !row_short) begin
-        bank_toggle  <= ~bank_toggle;
-        next_bank    <= bank_toggle;
-        next_tag     <= {row_parity, row_index};
-        next_pending <= 1'b1;
+        bank_toggle           <= ~bank_toggle;
+        next_bank             <= bank_toggle;
+        next_pending          <= 1'b1;
+        bank_tag[bank_toggle] <= row_tag;
       end else if (first_write) begin
         next_pending <= 1'b0;
       end
 
       if (first_write) begin
-        write_bank          <= next_bank;
-        bank_tag[next_bank] <= {1'b1, next_tag};
+        write_bank <= next_bank;
       end
     end
   end

@@ -27,6 +27,7 @@ module cdfe_estimator (
 
   // Active beats after CDS and after the black and noise subtract
   input  logic                    active_valid,
+  input  logic                    active_last,
   input  logic                    corrected_last,
   input  logic [7:0][17:0]        lane_corrected,
 
@@ -424,10 +425,17 @@ module cdfe_estimator (
   // Frame update
   // ==========================================================================
 
-  // Eight steps after the last beat of the last measured row: load,
-  // rounding, mean, the two differences through one state register, state
-  // and applied level. Each step is one adder or one shifter deep, and the
-  // means fit 18 and 21 bits, so the differences are taken at those widths.
+  // The last active beat of the last measured row arms the update with its
+  // frame's settings, intact flag and reference sum, in the cycle before the
+  // next row start can replace them. The black sum is taken at step 1, three
+  // cycles before the next row's first OB correction can reach it.
+  //
+  // Eight steps after the last beat of that row: load, rounding, mean, the
+  // two differences through one state register, state and applied level.
+  // Each step is one adder or one shifter deep, and the means fit 18 and 21
+  // bits, so the differences are taken at those widths.
+  logic               update_arm;
+  logic               update_intact;
   logic               update_start;
   logic [8:1]         update_step;
   logic               update_exposure;
@@ -438,35 +446,38 @@ module cdfe_estimator (
   logic signed [20:0] work_state;
   logic               work_clk;
 
-  assign update_start = accumulate[9] & corrected_last_sum & accumulate_last_row[9] &
-                        intact[accumulate_exposure[9]];
+  assign update_arm   = active_valid & active_last & row_last_measured;
+  assign update_start = accumulate[9] & corrected_last_sum & accumulate_last_row[9] & update_intact;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_step     <= '0;
+      update_intact   <= 1'b0;
       update_exposure <= 1'b0;
       update_log2     <= 3'd0;
       update_shift    <= 3'd0;
     end else begin
       update_step <= {update_step[7:1], update_start};
-      if (update_start) begin
-        update_exposure <= accumulate_exposure[9];
-        update_log2     <= frame_log2[accumulate_exposure[9]];
-        update_shift    <= frame_shift[accumulate_exposure[9]];
+      if (update_arm) begin
+        update_intact   <= intact[row_exposure];
+        update_exposure <= row_exposure;
+        update_log2     <= frame_log2[row_exposure];
+        update_shift    <= frame_shift[row_exposure];
       end
     end
   end
 
   cdfe_clock_gate u_work_gate (
     .clk       (clk),
-    .enable    (|update_step[6:1]),
+    .enable    (update_arm | (|update_step[6:1])),
     .scan_en   (scan_en),
     .gated_clk (work_clk)
   );
 
   always_ff @(posedge work_clk) begin
-    if (update_step[1]) begin
-      work_reference <= reference_sum[update_exposure];
+    if (update_arm) begin
+      work_reference <= reference_sum[row_exposure];
+    end else if (update_step[1]) begin
       work_black     <= black_sum[update_exposure];
     end else if (update_step[2]) begin
       work_reference <= work_reference + (23'sd1 <<< ({1'b0, update_log2} + 4'd1));

@@ -286,9 +286,11 @@ module cdfe_pix_ctrl (
   logic          load_short;
 
   // The pending copy holds the set for the short frame start, so a new
-  // commit is taken only once the short set has loaded from it.
+  // commit is taken only as the short set loads from it, or after. Taking it
+  // in the cycle of that load lets a long frame start in the next cycle load
+  // it.
   assign commit_copy = (commit_state == COMMIT_IDLE) & commit_request_sync & ~commit_acknowledge &
-                       ~pending_for_short & serving & ~flush_active;
+                       (~pending_for_short | load_short) & serving & ~flush_active;
 
   assign long_frame_start  = row_start & row_frame_start & ~row_short;
   assign short_frame_start = row_start & row_frame_start & row_short;

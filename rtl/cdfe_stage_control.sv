@@ -101,86 +101,145 @@ module cdfe_stage_control (
   // Row settings
   // ==========================================================================
 
-  // Each copy loads as the row's first active beat enters its stage, so a
-  // shadow load at a frame start never reaches the row before.
+  // Each copy loads as the row's first active beat enters its stage, and
+  // takes the row's settings from the copy before it. The row context can
+  // change from the next row start, nine cycles after a first active beat at
+  // the earliest, so no copy is more than nine stages behind its source.
   logic [3:0] blend_shift;
   logic       row_short;
-  logic [5:0] settings_clk;
+  logic [6:0] settings_clk;
 
   assign blend_shift = (context_config.blend_shift > 4'd10) ? 4'd10 : context_config.blend_shift;
+
+  cdfe_clock_gate u_settings_gate_2 (
+    .clk       (clk),
+    .enable    (active[1] & first[1]),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk[0])
+  );
 
   cdfe_clock_gate u_settings_gate_7 (
     .clk       (clk),
     .enable    (active[6] & first[6]),
     .scan_en   (scan_en),
-    .gated_clk (settings_clk[0])
+    .gated_clk (settings_clk[1])
   );
 
   cdfe_clock_gate u_settings_gate_10 (
     .clk       (clk),
     .enable    (active[9] & first[9]),
     .scan_en   (scan_en),
-    .gated_clk (settings_clk[1])
+    .gated_clk (settings_clk[2])
   );
 
   cdfe_clock_gate u_settings_gate_13 (
     .clk       (clk),
     .enable    (active[12] & first[12]),
     .scan_en   (scan_en),
-    .gated_clk (settings_clk[2])
+    .gated_clk (settings_clk[3])
   );
 
   cdfe_clock_gate u_settings_gate_14 (
     .clk       (clk),
     .enable    (merging[13] & first[13]),
     .scan_en   (scan_en),
-    .gated_clk (settings_clk[3])
+    .gated_clk (settings_clk[4])
   );
 
   cdfe_clock_gate u_settings_gate_15 (
     .clk       (clk),
     .enable    (merging[14] & first[14]),
     .scan_en   (scan_en),
-    .gated_clk (settings_clk[4])
+    .gated_clk (settings_clk[5])
   );
 
   cdfe_clock_gate u_settings_gate_18 (
     .clk       (clk),
     .enable    (merging[17] & first[17]),
     .scan_en   (scan_en),
-    .gated_clk (settings_clk[5])
+    .gated_clk (settings_clk[6])
   );
 
+  // Row settings as the first active beat leaves the capture
+  logic        entry_rownoise_enable;
+  logic        entry_defect_enable;
+  logic [11:0] entry_defect_threshold;
+  logic [8:0]  entry_ratio;
+  logic [11:0] entry_knee;
+  logic        entry_short;
+  logic [3:0]  entry_blend_scale;
+  logic        entry_blend_round;
+  logic        entry_frame_first;
+  logic        entry_frame_last;
+
   always_ff @(posedge settings_clk[0]) begin
-    rownoise_enable <= context_config.rownoise_en;
+    entry_rownoise_enable  <= context_config.rownoise_en;
+    entry_defect_enable    <= context_config.defect_en;
+    entry_defect_threshold <= context_config.defect_threshold;
+    entry_ratio            <= (context_config.ratio > 9'd256) ? 9'd256 : context_config.ratio;
+    entry_knee             <= context_config.knee;
+    entry_short            <= context_short;
+    entry_blend_scale      <= 4'd10 - blend_shift;
+    entry_blend_round      <= (context_config.blend_shift != 4'd0);
+    entry_frame_first      <= frame_first_row;
+    entry_frame_last       <= frame_last_row;
   end
 
   always_ff @(posedge settings_clk[1]) begin
-    defect_enable    <= context_config.defect_en;
-    defect_threshold <= context_config.defect_threshold;
+    rownoise_enable <= entry_rownoise_enable;
   end
 
+  // Defect settings, and the later settings on their way to stage 13
+  logic [8:0]  middle_ratio;
+  logic [11:0] middle_knee;
+  logic        middle_short;
+  logic [3:0]  middle_blend_scale;
+  logic        middle_blend_round;
+  logic        middle_frame_first;
+  logic        middle_frame_last;
+
   always_ff @(posedge settings_clk[2]) begin
-    merge_ratio <= (context_config.ratio > 9'd256) ? 9'd256 : context_config.ratio;
-    merge_knee  <= context_config.knee;
-    row_short   <= context_short;
+    defect_enable      <= entry_defect_enable;
+    defect_threshold   <= entry_defect_threshold;
+    middle_ratio       <= entry_ratio;
+    middle_knee        <= entry_knee;
+    middle_short       <= entry_short;
+    middle_blend_scale <= entry_blend_scale;
+    middle_blend_round <= entry_blend_round;
+    middle_frame_first <= entry_frame_first;
+    middle_frame_last  <= entry_frame_last;
+  end
+
+  logic [3:0] late_blend_scale;
+  logic       late_blend_round;
+  logic       late_frame_first;
+  logic       late_frame_last;
+
+  always_ff @(posedge settings_clk[3]) begin
+    merge_ratio      <= middle_ratio;
+    merge_knee       <= middle_knee;
+    row_short        <= middle_short;
+    late_blend_scale <= middle_blend_scale;
+    late_blend_round <= middle_blend_round;
+    late_frame_first <= middle_frame_first;
+    late_frame_last  <= middle_frame_last;
   end
 
   // The lanes scale the weight to 2^10, so they take 10 - BLEND_SHIFT
-  always_ff @(posedge settings_clk[3]) begin
-    blend_scale <= 4'd10 - blend_shift;
+  always_ff @(posedge settings_clk[4]) begin
+    blend_scale <= late_blend_scale;
   end
 
-  always_ff @(posedge settings_clk[4]) begin
-    blend_round <= (context_config.blend_shift != 4'd0);
+  always_ff @(posedge settings_clk[5]) begin
+    blend_round <= late_blend_round;
   end
 
   logic frame_first;
   logic frame_last;
 
-  always_ff @(posedge settings_clk[5]) begin
-    frame_first <= frame_first_row;
-    frame_last  <= frame_last_row;
+  always_ff @(posedge settings_clk[6]) begin
+    frame_first <= late_frame_first;
+    frame_last  <= late_frame_last;
   end
 
   // ==========================================================================

@@ -19,7 +19,7 @@ SPARE_OUT   ?= doc/spare_map.rst
 handoff_input = @test -n "$(2)" || { echo "$(1) is not set"; exit 1; }; \
 	test -s "$(2)" || { echo "$(1) $(2) not found"; exit 1; }
 
-.PHONY: gds-xor spare-map antenna-strict
+.PHONY: gds-xor spare-map antenna-strict macro-drivers
 
 gds-xor:
 	$(call handoff_input,A0_GDS,$(A0_GDS))
@@ -43,3 +43,10 @@ ANTENNA_OUT ?= $(HANDOFF_ROOT)/build/antenna-strict
 antenna-strict:
 	$(call handoff_input,ANTENNA_GDS,$(ANTENNA_GDS))
 	cd $(HANDOFF_ROOT) && scripts/antenna_strict.sh $(abspath $(ANTENNA_GDS)) $(abspath $(ANTENNA_OUT))
+
+# Flops behind the coefficient macros' A_MEN, A_WEN and A_REN with the source
+# of each flop's reset pin, on DRIVERS_DB, A0's final database unless set
+DRIVERS_DB ?= $(HANDOFF_BUILD)/final.odb
+macro-drivers:
+	$(call handoff_input,DRIVERS_DB,$(DRIVERS_DB))
+	cd $(HANDOFF_ROOT) && DRIVERS_DB=$(abspath $(DRIVERS_DB)) openroad -exit -no_splash scripts/macro_drivers.tcl

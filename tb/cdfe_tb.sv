@@ -2039,6 +2039,339 @@ module cdfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Row-boundary helpers
+  // --------------------------------------------------------------------------
+
+  function automatic void split_names(string text, ref string names [$]);
+    int from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // Both domains reset together, so that a test starts from reset values
+  // whatever ran before it in the same run. The reset falls a quarter period
+  // after the falling edge, clear of the monitor's sampling.
+  task automatic restart();
+    wait_drained();
+    #(pix_period / 4.0);
+    pix_rst_n   = 0;
+    apb_presetn = 0;
+    apb_reset_model();
+    wait_cycles(4);
+    initial_resets();
+  endtask
+
+  // One row with the same reset and signal sample in every column, queued
+  // after gap idle cycles. Returns the beat count of its first beat.
+  function automatic longint push_flat_row(bit short_row, bit ob, bit frame_start, int gap, int length,
+                                           int reset_value, int signal_value);
+    longint    start = beats_popped + adc_queue.size() + gap;
+    adc_beat_t b;
+
+    for (int g = 0; g < gap; g++)
+      adc_queue.push_back(idle_beat());
+    for (int k = 0; k < length; k++) begin
+      b = idle_beat();
+      b.valid     = 1;
+      b.row_start = (k == 0);
+      if (k == 0) begin
+        b.frame_start = frame_start;
+        b.short_row   = short_row;
+        b.ob          = ob;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        b.reset_bus[12*i +: 12]  = 12'(reset_value);
+        b.signal_bus[12*i +: 12] = 12'(signal_value);
+      end
+      adc_queue.push_back(b);
+    end
+    return start;
+  endfunction
+
+  // Returns in the cycle after the beat was driven
+  task automatic wait_beat(longint position);
+    while (beats_popped <= position)
+      @(negedge pix_clk);
+  endtask
+
+  // Every pixel of the next output row on the formatter port is value
+  task automatic expect_line(int value, string what);
+    int    limit = 2 * BEATS;
+    int    wrong = 0;
+    string first = "";
+
+    while (!(fmt_valid === 1'b1 && fmt_line_start === 1'b1) && limit > 0) begin
+      @(negedge pix_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("%s: no output row", what));
+      return;
+    end
+
+    for (int a = 0; a < ACTIVE_BEATS; a++) begin
+      for (int i = 0; i < LANES; i++)
+        if (fmt_valid !== 1'b1 || fmt_pixel[16*i +: 16] !== 16'(value)) begin
+          if (wrong == 0)
+            first = $sformatf("beat %0d:%s", a, beat_text(fmt_pixel));
+          wrong++;
+        end
+      @(negedge pix_clk);
+    end
+    check(wrong == 0, $sformatf("%s: %0d of %0d pixels differ from %0d, first at %s", what, wrong,
+                                COLUMNS, value, first));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // breaks: short row cut just before the next long row
+  // --------------------------------------------------------------------------
+
+  // Short row 1 of a frame of one OB row and three active rows is cut after
+  // 13 to 19 beats, by adc_valid at 0 with long row 3 one cycle later, or by
+  // long row 3's own row start. Short rows 2 and 3 must still be merged with
+  // long rows 2 and 3, and find both.
+  task automatic test_breaks();
+    Settings s = make_settings(5'h1F, 64, 3000, 8, 300, 200, 2, 0, 3);
+    int      length;
+    bit      by_start;
+    int      checked;
+
+    restart();
+    samples.defaults();
+    load_all_coefficients();
+    configure(s);
+
+    note("one clean frame");
+    planner.frames(1, 1, 3, 0, 100);
+    send_plan();
+    wait_drained();
+    status_expect();
+
+    for (int trial = 0; trial < 14; trial++) begin
+      length   = 13 + (trial / 2 + 2) % 7;
+      by_start = trial % 2;
+      if (by_start)
+        note($sformatf("short row 1 cut after %0d beats by long row 3's start", length));
+      else
+        note($sformatf("short row 1 cut after %0d beats by adc_valid at 0", length));
+      planner.frames(1, 1, 3, 0, 100);
+      foreach (planner.rows[i])
+        if (planner.rows[i].short_row && planner.rows[i].index == 1) begin
+          check(!planner.rows[i + 1].short_row && planner.rows[i + 1].index == 3,
+                "long row 3 does not follow short row 1");
+          planner.rows[i].length  = length;
+          planner.rows[i + 1].gap = by_start ? 0 : 1;
+        end
+      checked = beats_checked;
+      send_plan();
+      wait_drained();
+      check(beats_checked - checked == 2 * ACTIVE_BEATS,
+            $sformatf("%0d beats of short rows 2 and 3 checked after short row 1 cut at %0d beats, expected %0d",
+                      beats_checked - checked, length, 2 * ACTIVE_BEATS));
+      status_expect();
+      reg_write(ADDR_PIX_STATUS, 32'h1 << STATUS_ROW_ERROR);
+    end
+    status_expect();
+    estimator_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // update: frame update against the next frame's rows
+  // --------------------------------------------------------------------------
+
+  // Frame f has two long and two short OB rows, frame f+1 its long frame
+  // start and two short OB rows, all in slot order with no idle cycle. Short
+  // row 0 of f+1 therefore starts in the cycle after the last beat of short
+  // row 1 of f, the last measured short row of f.
+  function automatic void push_update_rows(int signal_this, int signal_next, ref longint start [$]);
+    start.delete();
+
+    // Long 0 and 1 of f, short 0 of f
+    start.push_back(push_flat_row(0, 1, 1, 20, BEATS, 100, signal_this));
+    start.push_back(push_flat_row(0, 1, 0, 0, BEATS, 100, signal_this));
+    start.push_back(push_flat_row(1, 1, 1, 0, BEATS, 100, signal_this));
+
+    // Long 0 of f+1, short 1 of f
+    start.push_back(push_flat_row(0, 1, 1, 0, BEATS, 100, signal_next));
+    start.push_back(push_flat_row(1, 1, 0, 0, BEATS, 100, signal_this));
+
+    // Short 0 and 1 of f+1
+    start.push_back(push_flat_row(1, 1, 1, 0, BEATS, 100, signal_next));
+    start.push_back(push_flat_row(1, 1, 0, 0, BEATS, 100, signal_next));
+  endfunction
+
+  task automatic test_update();
+    longint    start [$];
+    bit [31:0] data;
+
+    // CDS 1494 in f and 308 in f+1, n = 1 and k = 3. From Rq = Bq = 0,
+    // f gives 2988 (187) and f+1 moves by (4928 - 2988) >>> 3 to 3230 (202).
+    note("BLACK 0x13, the short frame start of f+1 right after f's last measured row");
+    restart();
+    configure(make_settings(5'h00, 16, 4095, 0, 0, 4095, 3, 1, 2));
+    push_update_rows(1594, 408, start);
+    wait_beat(start[5]);
+    wait_cycles(2 * UPDATE_GAP);
+    reg_read(ADDR_BLACK_SHORT, data);
+    check(data == {16'd187, 16'd187},
+          $sformatf("BLACK_SHORT reads %h after frame f, expected R 187 and B 187", data));
+    wait_drained();
+    reg_read(ADDR_BLACK_SHORT, data);
+    check(data == {16'd202, 16'd202},
+          $sformatf("BLACK_SHORT reads %h after frame f+1, expected R 202 and B 202", data));
+    estimator_expect();
+
+    // CDS 500 in f with n = 1 and k = 0 gives R = B = 500. The set committed
+    // during short row 0 of f (n = 4, k = 4) loads at the frame starts of
+    // f+1, and f+1 has too few OB rows for an update.
+    note("BLACK 0x10, then BLACK 0x44 committed during short row 0 of f");
+    restart();
+    configure(make_settings(5'h00, 16, 4095, 0, 0, 4095, 0, 1, 2));
+    reg_write(ADDR_BLACK, 32'h44);
+    push_update_rows(600, 408, start);
+    wait_beat(start[2]);
+    commit();
+    wait_drained();
+    reg_read(ADDR_BLACK_SHORT, data);
+    check(data == {16'd500, 16'd500},
+          $sformatf("BLACK_SHORT reads %h after frame f+1, expected frame f's R 500 and B 500", data));
+    reg_read(ADDR_BLACK_LONG, data);
+    check(data == {16'd500, 16'd500},
+          $sformatf("BLACK_LONG reads %h after frame f+1, expected frame f's R 500 and B 500", data));
+    estimator_expect();
+
+    note("a frame with output rows under the new set");
+    samples.defaults();
+    planner.frames(1, 1, 2, 0, 100);
+    send_plan();
+    wait_drained();
+    status_expect();
+    estimator_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tags: short row whose long row is in neither bank
+  // --------------------------------------------------------------------------
+
+  // Frame P has long and short rows 0 to 2, frame Q a long frame start cut
+  // before its first active beat and its short frame start, frame R a long
+  // frame start and short rows 0 to 2. P and R have the same frame parity,
+  // so short row 1 of R carries the tag of P's long row 1, which a bank
+  // must no longer match. With ratio 1.0 and knee 4095 a merged pixel is
+  // the long pixel, and a short row with no long row gives its own pixel.
+  task automatic test_tags();
+    Settings   s            = make_settings(5'h00, 16, 4095, 0, 0, 4095, 0, 0, 3);
+    int        cut      [3] = '{5, 15, 5};
+    bit        by_start [3] = '{1, 1, 0};
+    longint    short_start;
+    longint    long_start;
+    bit [31:0] data;
+
+    restart();
+    configure(s);
+
+    for (int trial = 0; trial < 3; trial++) begin
+      if (by_start[trial])
+        note($sformatf("long frame start of Q cut after %0d beats by Q's short frame start", cut[trial]));
+      else
+        note($sformatf("long frame start of Q cut after %0d beats by adc_valid at 0", cut[trial]));
+
+      // Frame P
+      void'(push_flat_row(0, 0, 1, 20, BEATS, 0, 3000));
+      void'(push_flat_row(0, 0, 0, 20, BEATS, 0, 3001));
+      void'(push_flat_row(1, 0, 1, 20, BEATS, 0, 100));
+      void'(push_flat_row(0, 0, 0, 20, BEATS, 0, 3002));
+      void'(push_flat_row(1, 0, 0, 20, BEATS, 0, 100));
+      void'(push_flat_row(1, 0, 0, 20, BEATS, 0, 100));
+
+      // Frame Q
+      void'(push_flat_row(0, 0, 1, 20, cut[trial], 0, 2000));
+      short_start = push_flat_row(1, 0, 1, by_start[trial] ? 0 : 20, BEATS, 0, 200);
+
+      // Frame R. Short row 2 comes later, so that PIX_STATUS can be read
+      // between short rows 1 and 2.
+      long_start = push_flat_row(0, 0, 1, 20, BEATS, 0, 1000);
+      void'(push_flat_row(1, 0, 1, 20, BEATS, 0, 300));
+      void'(push_flat_row(1, 0, 0, 20, BEATS, 0, 301));
+      void'(push_flat_row(1, 0, 0, 300, BEATS, 0, 302));
+
+      // The output of Q's short row, whose long row broke, is undefined, and
+      // so is whether it sets LONG_MISSING
+      wait_beat(short_start);
+      open_window(last_row_drive + LATENCY);
+      wait_beat(long_start);
+      reg_write(ADDR_PIX_STATUS, 32'h1 << STATUS_LONG_MISSING);
+
+      expect_line(1000, "short row 0 of R");
+      expect_line(301, "short row 1 of R");
+      reg_read(ADDR_PIX_STATUS, data);
+      check(data[STATUS_LONG_MISSING],
+            $sformatf("PIX_STATUS reads %h after short row 1 of R, LONG_MISSING clear", data));
+      status_expect();
+      reg_write(ADDR_PIX_STATUS, 32'h1 << STATUS_LONG_MISSING);
+
+      expect_line(302, "short row 2 of R");
+      wait_drained();
+      status_expect();
+      reg_write(ADDR_PIX_STATUS, 32'h3);
+    end
+    estimator_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // commit: commit seen between a long frame start and a one-beat short one
+  // --------------------------------------------------------------------------
+
+  // Frames of one OB row and one active row overlap, so the long frame
+  // start of frame 1 follows the short frame start of frame 0. That short
+  // row is cut after one beat by the long frame start. The second set,
+  // committed about 60 cycles after frame 0's long frame start, must load
+  // at frame 1's long frame start.
+  task automatic test_commit();
+    Settings   first  = make_settings(5'h1E, 64, 3000, 8, 300, 200, 2, 0, 1);
+    Settings   second = make_settings(5'h1E, 160, 1800, 5, 300, 200, 2, 0, 1);
+    bit [31:0] data;
+    longint    long_start;
+    int        first_frame;
+
+    restart();
+    samples.defaults();
+    configure(first);
+    stage(second);
+
+    first_frame = planner.frame_counter;
+    planner.frames(3, 1, 1, 1, 0);
+    foreach (planner.rows[i])
+      if (planner.rows[i].frame == first_frame && planner.rows[i].short_row && planner.rows[i].index == 0) begin
+        check(!planner.rows[i + 1].short_row && planner.rows[i + 1].frame_start && planner.rows[i + 1].gap == 0,
+              "frame 1's long frame start does not follow frame 0's short frame start");
+        planner.rows[i].length = 1;
+      end
+    send_plan();
+
+    wait_row_start(find_row(first_frame, 0, 0));
+    long_start = last_row_drive;
+    wait_cycle(long_start + 56);
+    commit();
+    note($sformatf("second set committed %0d cycles after frame 0's long frame start",
+                   apb_done_cycle - long_start));
+
+    wait_row_start(find_row(first_frame + 1, 0, 0));
+    long_start = last_row_drive;
+    wait_cycle(long_start + 60);
+    reg_read(ADDR_COMMIT, data);
+    check(data == 32'h2, $sformatf("COMMIT reads %h 60 cycles after frame 1's long frame start, expected 2", data));
+
+    wait_drained();
+    status_expect();
+    estimator_expect();
+    commit_expect();
+  endtask
+
+  // --------------------------------------------------------------------------
   // golden: vectors written by the reference model
   // --------------------------------------------------------------------------
 
@@ -2116,6 +2449,7 @@ module cdfe_tb;
   initial begin : main
     bit [63:0] seed_arg;
     real       period;
+    string     names [$];
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2190,19 +2524,26 @@ module cdfe_tb;
     setup_done = 1;
     initial_resets();
 
-    case (test_name)
-      "workload":  test_workload();
-      "coef":      test_coef();
-      "resets":    test_resets();
-      "handshake": test_handshake();
-      "config":    test_config();
-      "edges":     test_edges();
-      "black":     test_black();
-      "banks":     test_banks();
-      "status":    test_status();
-      "golden":    test_golden();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas
+    split_names(test_name, names);
+    foreach (names[i])
+      case (names[i])
+        "workload":  test_workload();
+        "coef":      test_coef();
+        "resets":    test_resets();
+        "handshake": test_handshake();
+        "config":    test_config();
+        "edges":     test_edges();
+        "black":     test_black();
+        "banks":     test_banks();
+        "status":    test_status();
+        "golden":    test_golden();
+        "breaks":    test_breaks();
+        "update":    test_update();
+        "tags":      test_tags();
+        "commit":    test_commit();
+        default:     fail($sformatf("unknown test %s", names[i]));
+      endcase
 
     wait_drained(4 * BEATS);
     finish_run();

@@ -406,6 +406,7 @@ package cdfe_tb_pkg;
     bit       bank_valid [2];
     bit       bank_parity[2];
     int       bank_index [2];
+    bit       bank_broken[2];
     int       bank_data  [2][COLUMNS];
     bit       toggle;
 
@@ -457,6 +458,7 @@ package cdfe_tb_pkg;
         bank_valid[e]       = 0;
         bank_parity[e]      = 0;
         bank_index[e]       = 0;
+        bank_broken[e]      = 0;
         updates[e]          = 0;
       end
       pending_copy_valid = 0;
@@ -604,10 +606,11 @@ package cdfe_tb_pkg;
       ctx.processed = live[e];
       ctx.settings  = shadow[e].copy();
 
-      // An unmeasured OB row may start this soon. It gives no output, and
-      // the reference it uses shows only in its own row-noise estimate.
+      // An OB row may start this soon when it is not measured, or when its
+      // measurement has no row-noise term. It gives no output, and the
+      // reference it uses shows only in its own row-noise estimate.
       if (update_pending[e] && now - update_last_beat[e] < UPDATE_GAP) begin
-        if (ob && !frame_start && !measuring[e])
+        if (ob && (!measuring[e] || !ctx.settings.rownoise_en()))
           ctx.early = 1;
         else
           issue($sformatf("row at %0d starts too soon after an estimator update", now));
@@ -663,6 +666,7 @@ package cdfe_tb_pkg;
           sum_black[e]     += result.active_sum;
           measured[e]++;
           if (measured[e] == (1 << n)) begin
+            settle(e, ctx.start_cycle + BEATS - 1);
             mean_reference = (sum_reference[e] + (longint'(1) << (n + 1))) >>> (n + 2);
             mean_black     = (sum_black[e] + (longint'(1) << (n + 6))) >>> (n + 7);
             update_reference[e] = reference_q[e] + ((mean_reference - reference_q[e]) >>> k);
@@ -686,6 +690,7 @@ package cdfe_tb_pkg;
           bank_valid[toggle]  = 1;
           bank_parity[toggle] = ctx.parity;
           bank_index[toggle]  = ctx.index;
+          bank_broken[toggle] = 0;
           for (int c = 0; c < COLUMNS; c++)
             bank_data[toggle][c] = result.q_out[c];
           toggle = !toggle;
@@ -700,6 +705,14 @@ package cdfe_tb_pkg;
       for (int i = 0; i < 2; i++)
         if (bank_valid[i] && bank_parity[i] == ctx.parity && bank_index[i] == ctx.index)
           bank = i;
+
+      // The output of a short row whose long row broke is undefined
+      if (bank >= 0 && bank_broken[bank]) begin
+        if (whole)
+          output_row++;
+        return;
+      end
+
       if (whole) begin
         if (bank < 0) begin
           long_missing = 1;
@@ -733,7 +746,9 @@ package cdfe_tb_pkg;
     endfunction
 
     // A row cut by a row start or by adc_valid low. A measured OB row that
-    // breaks cancels its exposure's update for the frame.
+    // breaks cancels its exposure's update for the frame. A broken long row
+    // still takes its bank, and a broken short row still counts as an
+    // output row.
     function void break_row(RowContext ctx);
       if (!ctx.processed)
         return;
@@ -741,6 +756,15 @@ package cdfe_tb_pkg;
       row_noise_known = 0;
       if (ctx.ob && measuring[ctx.short_row])
         measuring[ctx.short_row] = 0;
+      if (!ctx.short_row) begin
+        bank_valid[toggle]  = 1;
+        bank_parity[toggle] = ctx.parity;
+        bank_index[toggle]  = ctx.index;
+        bank_broken[toggle] = 1;
+        toggle = !toggle;
+      end else if (!ctx.ob) begin
+        output_row++;
+      end
     endfunction
 
   endclass
