@@ -148,3 +148,28 @@ named by their ``+test=`` argument.
      - moderate
      - The README gives A0's and B0's power both as the sign-off gives it and counted from the simulated accesses with the Liberty energies; the goal is judged on the sign-off's figure and checked on the access count.
      - README, Power; Revision B0, closure.
+   * - R26
+     - A short row broken after 13 to 19 beats by the next long row's start, which loaded the row context before the short row's first active beat reached stage 12, sent the short row's captured beats through stages 12 and 13 with that long row's settings. They were written to the bank that the short row was reading, under the long row's tag, and in B0 the capture of that bank loaded with no read.
+     - serious
+     - The stage copies of the row settings load as the first active beat moves down, each from the copy before it, and none more than eight edges after its source (specification, section 6).
+     - bench ``update,tags,commit,breaks`` (breaks: short row 1 cut after 13 to 19 beats by ``adc_valid`` at 0 or by long row 3's start), which stops at ``p_capture_need`` on B0's previous RTL.
+   * - R27
+     - The frame update took ``n``, ``k``, the broken-row flag and the reference sum about ten cycles after the last measured row, so a row of the same exposure starting at once had already replaced them (BLACK_SHORT R 53 instead of 202).
+     - serious
+     - The last active beat of the last measured row takes them for the update (specification, section 4.2).
+     - bench ``update,tags,commit,breaks`` (update, both inputs), which fails on the previous RTL.
+   * - R28
+     - A long row that wrote no beat left its bank's old tag valid, so a short row with no long row two frames later was merged with the long row of the frame before last.
+     - serious
+     - A long row sets its bank's tag at its row start (specification, section 7.2).
+     - bench ``update,tags,commit,breaks`` (tags, with the long row cut after 5 and 15 beats by a row start and after 5 by ``adc_valid`` at 0), which fails on the previous RTL.
+   * - R29
+     - A commit seen before a one-beat short frame start was copied one edge after the short set loaded, too late for a long frame start in the next cycle, and waited a frame.
+     - moderate
+     - The commit can be copied in the cycle of the short set's load (specification, section 8.1).
+     - bench ``update,tags,commit,breaks`` (commit), which fails on the previous RTL.
+   * - R30
+     - The asynchronous pixel reset cleared the registers behind the coefficient macros' ``A_MEN``, ``A_WEN`` and ``A_REN``, so its assertion could fall inside the macros' setup and hold window and leave a word undefined that software need not reload.
+     - serious
+     - Those registers clear on the clock from the synchronised reset (specification, section 9.2).
+     - ``make macro-drivers`` on the synthesized and final netlists: the flops' reset pins go from ``pix_reset_n`` to a tie cell. The macro model has no timing checks, so no simulation can show the hazard.

@@ -289,9 +289,9 @@ The interface specification (sections 1 and 3) and the specification
 pixel-domain registers, and ``apb_pclk`` (50 MHz, 20 ns) the APB slave and the
 staging and commit registers. The two clocks are asynchronous and need no
 phase relation. The APB timeout covers the longest wait for a coefficient
-access only while ``pix_clk`` runs at 105 MHz or more, so at a slower pixel
-clock software makes its coefficient accesses in blanking (interface
-specification, section 7.3).
+access only while ``pix_clk`` runs at 110 MHz or more, which leaves about one
+``apb_pclk`` cycle of margin, so at a slower pixel clock software makes its
+coefficient accesses in blanking (interface specification, section 7.3).
 
 The block is signed off in the two modes of the next table. Both clocks carry
 0.2 ns of setup and 50 ps of hold uncertainty, and cell and net delays carry
@@ -382,6 +382,10 @@ After a pixel reset the shadow sets are stale until the APB side has sent
 the committed configuration again and a frame start has loaded it, so no row
 is processed in that time (specification, section 8.2). After both resets
 the shadow sets stay stale until software commits.
+
+The coefficient macros' enables clear on ``pix_clk`` edges from the
+synchronised reset, so a pixel reset asserted at any time keeps the
+coefficient words (specification, section 9.2).
 
 4.4 Test pins
 -------------

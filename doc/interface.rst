@@ -61,7 +61,8 @@ beats on 264 consecutive cycles, and its first beat carries
 ``adc_row_start``. ``adc_short``, ``adc_ob_row`` and ``adc_frame_start`` are
 read with the first beat only. ``adc_frame_start`` marks the first row of
 each exposure of a frame, so it comes once with a long row and once with a
-short row in every frame. Beats with ``adc_valid`` at 1 outside a row are
+short row in every frame. Each exposure of a frame has 2 to 2,048 rows, OB
+rows included. Beats with ``adc_valid`` at 1 outside a row are
 ignored. Rows may follow each other with no gap, and there is no
 backpressure.
 
@@ -113,8 +114,8 @@ While the APB domain is in reset, ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are 0. The APB domain leaves reset on the second rising edge of
 ``apb_pclk`` after ``apb_presetn`` rises. An access whose setup phase is
 sampled on the third edge or later completes as usual. One whose setup phase
-is sampled on the second edge, while the domain is still in reset, is taken in
-its access phase and completes one wait state later.
+is sampled on the first or second edge, while the domain is still in reset,
+is taken in its access phase and completes on the fourth edge.
 
 5 Registers
 ===========
@@ -170,7 +171,7 @@ ignored on write.
    APB_STATUS   0        TIMEOUT        sticky, a pixel-domain access timed out
    APB_STATUS   1        BLOCKED        a timed-out access is still outstanding
    APB_STATUS   2        PIX_READY      the pixel domain is out of reset and flushed
-   PIX_STATUS   0        LONG_MISSING   sticky, a short row found no long row
+   PIX_STATUS   0        LONG_MISSING   sticky, a short row found no long row; short OB rows never set it
    PIX_STATUS   1        ROW_ERROR      sticky, a row broke the ADC port rules
    PIX_STATUS   2        RN_SATURATED   reserved for revision A1, reads 0 in A0
    PIX_STATUS   4        LONG_LIVE      the long shadow set is loaded
@@ -186,7 +187,8 @@ BLACK_LONG and BLACK_SHORT show the rounded states of specification section
 4.2 whether or not BLACK_EN is set, and change as soon as an update is made.
 ROW_NOISE shows the estimate of the last processed row of either exposure, OB
 rows included, whether or not ROWNOISE_EN is set, from the cycle its mean is
-formed.
+formed. After a row broken before all of its OB beats have arrived, ROW_NOISE,
+and in A1 RN_SATURATED, are undefined until the next row's estimate.
 
 The coefficient of column ``c`` (0 to 2,047) is at address ``0x2000 + 4c``.
 Its word has the fields in the next table. The layout does not change with
@@ -229,11 +231,14 @@ A commit that reaches the pixel domain within a few cycles of a long frame
 start is taken at that frame start or at the next one, and the order is free.
 A commit that the pixel domain sees between a long frame start and the short
 frame start after it waits for the next long frame start, so that a frame's
-long and short rows always use one configuration.
+long and short rows always use one configuration. That is also the case when
+the next long frame start follows the short frame start in the next cycle.
 
 After a pixel reset the APB side sends the commit registers again (when
-COMMIT.VALID is 1), and COMMIT.COMMIT reads 1 until that resend has been
-acknowledged, so a commit made in that time ends with PSLVERR.
+COMMIT.VALID is 1). COMMIT.COMMIT reads 1 from the end of the flush that
+follows the pixel reset until the resend has been acknowledged, so a commit
+made in that time ends with PSLVERR. A commit accepted before then is sent in
+place of the old set.
 
 7.2 Coefficients
 ----------------
@@ -278,10 +283,16 @@ next table.
    ======================================================  ================================================================
 
 The timeout of 128 ``apb_pclk`` cycles (2.56 us) covers the longest wait for
-a free coefficient cycle, one row of 264 ``pix_clk`` cycles plus the
-synchronisers, only while ``pix_clk`` runs at 105 MHz or more. At a slower
-pixel clock, a coefficient access made while rows stream at full rate can time
-out, so software then makes its accesses in blanking.
+a free coefficient cycle only while ``pix_clk`` runs at 110 MHz or more. An
+access that reaches the pixel domain just after the free edges between two
+rows waits for the 256 reads of the next row. About 12 more ``pix_clk``
+cycles go to the request synchroniser, the grant and the SRAM read, and about
+5 ``apb_pclk`` cycles (100 ns) to the request, the acknowledge synchroniser
+and the reply. The 268 ``pix_clk`` cycles fit the remaining 2,460 ns up to a
+period of 9.18 ns (108.9 MHz), so 110 MHz leaves about one ``apb_pclk`` cycle
+of margin. At a slower pixel clock, a coefficient access made while rows
+stream at full rate can time out, so software then makes its accesses in
+blanking.
 
 The APB side sees the pixel domain's reset through a two-stage synchroniser,
 so it sees a reset and its end two to three ``apb_pclk`` cycles late. An

@@ -51,7 +51,8 @@ frame F+1 can arrive before the last short rows of frame F.
    2r+3  short r      merged with long r and sent to the output
    ====  ===========  ==========================================
 
-The first rows of each exposure of a frame are OB rows (``adc_ob_row`` set).
+Each exposure of a frame has 2 to 2,048 rows, OB rows included. The first
+rows of each exposure of a frame are OB rows (``adc_ob_row`` set).
 They feed the black-level and reference estimates and are not sent to the
 output. The number of OB rows is free, and the first ``2^n`` of each exposure
 are used (section 4.2).
@@ -174,6 +175,13 @@ each state moves toward the new mean by ``2^-k``, with ``k`` = BLACK.SHIFT
    Bq      ``Mb = (Ab + 2^(n+6)) >>> (n+7)``          ``Bq = Bq + ((Mb - Bq) >>> k)``
    ======  ========================================  =================================
 
+The update uses ``Ar``, ``Ab``, ``n`` and ``k`` of the frame of its last
+measured row. ``Ar``, ``n``, ``k`` and whether a measured row of the frame
+broke are taken as the last active beat of that row leaves capture, before
+the next row start can replace them, and ``Ab`` after that beat's sum, three
+edges before the next row's OB beats can add to it. A row that follows at
+once therefore does not change the update.
+
 The new values apply to every later row of that exposure whose first beat is
 captured at least 32 cycles after the last beat of the last measured row. A
 row of that exposure that starts sooner may use either value. In the normal
@@ -266,9 +274,16 @@ before is used by that row's last beat on ``C0 + 7`` at the latest (row
 before ending at beat 263 on ``C0 - 1``), so one broadcast register serves.
 
 Each row is processed with the settings of its own exposure and frame
-(section 8). The settings travel down the pipeline with the row's first beat,
-so a change of settings at a frame start never reaches the beats of an earlier
-row that are still in flight.
+(section 8). The row context loads on the edge after each processed row
+start's capture edge. The offset subtract reads COEF_EN and BADCOL_EN from it
+on ``C + 2``, which is no later than the next row's context load. The later
+stages use copies that load as the row's first active beat moves down, each
+from the copy before it: the first on ``Ca + 2`` from the row context, the
+next on ``Ca + 7`` and ``Ca + 10``, and the last four on ``Ca + 13``,
+``Ca + 14``, ``Ca + 15`` and ``Ca + 18`` (``Ca`` is the capture edge of beat
+8). The next row's first active beat is captured nine edges later at the
+earliest, and no copy loads more than eight edges after its source, so a row
+start never changes the settings of beats already captured.
 
 7 Memories
 ==========
@@ -301,7 +316,8 @@ carry no read. A row start is known seven edges before its first read.
 An APB coefficient access is performed on an edge that carries no read. A row
 start that is captured after the access has been granted reads no earlier than
 seven edges later, so the two never meet. At full rate an access waits at most
-one row, 264 cycles or 1.9 us, and in blanking it is served at once.
+one row, 264 cycles or 1.9 us. With no row streaming, an access is
+answered within 10 ``apb_pclk`` cycles at 140 and 50 MHz.
 
 The four macros share one 32-bit write-data bus, copied to both halves of the
 word, and the bit mask selects the half that is written. A coefficient
@@ -312,17 +328,20 @@ that row differently, so coefficients are written in vertical blanking.
 ---------------
 
 Bank 0 is ``delay0`` (lanes 0 to 3) and ``delay1`` (lanes 4 to 7), and bank 1
-is ``delay2`` and ``delay3``. Each long row that is processed (section 8.3) is
-written to the bank chosen by a toggle, which changes at every such long row
-and is never cleared by a frame start. The bank's tag is set to the row's tag
-when its first beat is written. Both tags are invalid after a pixel reset.
+is ``delay2`` and ``delay3``. Each long row that is processed (section 8.3)
+claims the bank chosen by a toggle, which changes at every such long row and
+is never cleared by a frame start. At its row start the bank's tag becomes
+the row's tag, whether or not any beat of the row is written. The row's
+beats go to that bank from its first written beat, so the last beats of the
+long row before still reach their own bank. Whether the beats of a broken
+long row that were captured before the break are written is free. Both tags
+are invalid after a pixel reset.
 
-A short row reads the bank whose valid tag equals its own tag. If both
-match, which needs frames of fewer than three rows, the bank written last is
-read. If neither tag matches, the row has no long row and is merged by the missing-long rule of
-section 5. Selecting by tag keeps the pairing right at the end of a frame
-with vertical blanking, where the last short row follows two long rows in
-turn, and across overlapping frames.
+A short row reads the bank whose valid tag equals its own tag, and two banks
+never hold the same valid tag. If neither tag matches, the row has no long row
+and is merged by the missing-long rule of section 5. Selecting by tag keeps
+the pairing right at the end of a frame with vertical blanking, where the last
+short row follows two long rows in turn, and across overlapping frames.
 
 The banks share one 96-bit write bus and one 96-bit read bus. A long row's
 stage-12 value of beat ``a`` is registered beside the macros on ``Ca + 14`` and
@@ -347,7 +366,8 @@ At the next long frame start (a row start with ``adc_frame_start`` set and
 ``adc_short`` clear) at which the pixel domain sees the commit request, the
 long set and a short pending copy load from the commit registers and the
 request is acknowledged. At the next short frame start the short set loads
-from the pending copy. Each frame is therefore processed with one
+from the pending copy. A new commit can be taken on that same edge, so a long
+frame start in the next cycle already loads it. Each frame is therefore processed with one
 configuration, and a short row of the frame before, arriving after the long
 frame start, keeps its own.
 
@@ -396,6 +416,12 @@ synchroniser in its own domain, so the domain leaves reset on the second
 rising edge of its clock after the reset input rises and accepts its first
 transfer on the third. With ``test_mode`` set, the synchronisers are bypassed
 and the reset inputs act directly.
+
+The enable and write-enable registers of the coefficient macros clear on the
+clock from the synchronised pixel reset rather than asynchronously, so a pixel
+reset never moves ``A_MEN`` or ``A_WEN`` inside the macros' setup and hold
+window, and the coefficient words survive it. The delay banks' enables clear
+asynchronously, since a pixel reset discards their contents.
 
 9.3 Crossings
 -------------

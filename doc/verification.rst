@@ -58,8 +58,15 @@ CDFE design review (section 1) that they cover.
    * - golden
      - replays the vectors that the Python model wrote (tests/cases/golden)
      - model cross-check
+   * - update,tags,commit,breaks
+     - four tests in one run: frame updates with the next frame's row starting at once (BLACK_SHORT after each frame); long frame starts cut before their first active beat, then a short row with no long row (S2 and LONG_MISSING); a commit before a one-beat short frame start followed at once by a long frame start (COMMIT and the next frame's output); short rows cut after 13 to 19 beats just before the next long row (the following rows' output and LONG_MISSING, and B0's bank assertions)
+     - R26 to R29
 
-The ten runs take about 25 s together on the RTL in Verilator. The figures
+Each test of the last run resets both domains first, so it can also run
+alone (``+test=breaks``). The tags and update tests drive frames with one long
+row, as the conditions of their findings need, which is outside the rows per
+frame that the interface allows. The eleven runs take about 35 s together on
+the RTL in Verilator. The figures
 they print are ``row_cycles`` 264 and ``latency_cycles`` 20 in every run.
 
 2 Reference model
@@ -245,9 +252,9 @@ runs the model's tests in the copy, nine more than in A0 for the clamp and the
 bit, and ``make a1-bench`` runs the bench there with ``signoff run
 signoff/cdfe_a1.toml --only design,bench``.
 
-The patched bench models the clamp and RN_SATURATED in every run, so the ten
-runs of section 1 also hold the A1 RTL to them. It adds the two runs in the
-next table.
+The patched bench models the clamp and RN_SATURATED in every run, so the
+eleven runs of section 1 also hold the A1 RTL to them. It adds the two tests
+in the next table, as one run (``+test=clamp,flag``).
 
 .. list-table:: A1 bench runs
    :header-rows: 1
@@ -270,7 +277,7 @@ misses it, or the next one. On the A1 RTL a read first misses the bit at 23,
 ROW_NOISE first keeps its old value at 24 and a write first leaves the bit
 set at 24.
 
-The twelve runs pass on the A1 copy and take about 20 s together in Verilator.
+The twelve runs pass on the A1 copy and take about 40 s together in Verilator.
 With the A0 RTL under the A1 bench, clamp, flag and golden fail, and so do
 edges and black, whose rows reach estimates beyond 256 codes. Copies of the A1 RTL
 with one fault each were also run, with the outcomes in the next table.
