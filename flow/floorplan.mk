@@ -8,9 +8,12 @@
 
 # The die is sized from the synthesised area by flow/outline.tcl. Placement
 # added 8.9% to that area in buffers and tie cells on the full RTL, and the
-# spares are a share of the placed standard-cell area.
+# spares are a share of the placed standard-cell area. The outline is frozen
+# at 202 rows of core (3,893.40 x 778.68 um), so a later RTL change moves the
+# starting utilization, not the die, its pins or its macros.
 export CDFE_UTILIZATION       = 52
 export CDFE_ASPECT_RATIO      = 5
+export CDFE_CORE_ROWS         = 202
 export CDFE_SPARE_SHARE       = 2
 export CDFE_REPAIR_ALLOWANCE  = 9
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/outline.tcl

@@ -63,7 +63,9 @@ set core_area   [expr {($std_area + $macro_area) * 100.0 / $::env(CDFE_UTILIZATI
 set aspect      $::env(CDFE_ASPECT_RATIO)
 set b           [expr {2.0 * $aspect * $margin_y - 2.0 * $margin_x}]
 set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set area_rows   [expr {round($core_height / $row_height)}]
+set core_rows   $::env(CDFE_CORE_ROWS)
+set core_height [expr {$core_rows * $row_height}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set die_width   [expr {$aspect * $die_height}]
 set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
@@ -82,5 +84,6 @@ puts [format "  %-26s %12.1f" "spares" $spare_area]
 puts [format "  %-26s %12.1f" "standard cells" $std_area]
 puts [format "  %-26s %12.1f" "macros" $macro_area]
 puts [format "  %-26s %12.1f" "core at $::env(CDFE_UTILIZATION)%" $core_area]
+puts "  rows $area_rows at $::env(CDFE_UTILIZATION)%, $core_rows frozen, starting utilization [format %.1f [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]%"
 puts "  die  $::env(DIE_AREA)"
 puts "  core $::env(CORE_AREA)"
