@@ -487,7 +487,9 @@ cell area including themselves:
    core\ area = \frac{1.09 A_c / 0.98 + 656{,}122}{0.52}
 
 at 5:1. With the trial netlist this gives a die of 3,893.40 x 778.68 um
-(First synthesis and placement of the full CDFE, section 2).
+(First synthesis and placement of the full CDFE, section 2), 202 rows of
+core. That outline is frozen: the flow keeps 202 rows whatever row count the
+area gives, so an RTL change moves the starting utilization and not the die.
 
 No signal can cross an SRAM north to south, because the macros block Metal1 to
 Metal4 and only Metal5 runs over them, horizontally. The memories therefore
