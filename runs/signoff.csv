@@ -5,20 +5,20 @@ cdfe,bench_latency_cycles,20
 cdfe,bench_power_from_ns,1178
 cdfe,bench_power_to_ns,193934
 cdfe,bench_row_cycles,264
-cdfe,cell_area_um2,1.00509e+06
+cdfe,cell_area_um2,1.01264e+06
 cdfe,core_area_um2,2.95736e+06
 cdfe,die_area_um2,3.03171e+06
-cdfe,excepted_endpoints,2478
+cdfe,excepted_endpoints,2458
 cdfe,exceptions,10
-cdfe,hold_slack_ns,0.070085
+cdfe,hold_slack_ns,0.065691
 cdfe,latency_spread_cycles,0
 cdfe,max_delays_ns,47.142
 cdfe,period_ns,7.142
-cdfe,power_mw,104.765
-cdfe,setup_slack_ns,0.479618
-cdfe,synth_cells,50723
-cdfe,timed_endpoints,28938
-cdfe,wire_length_um,3.05791e+06
+cdfe,power_mw,104.98
+cdfe,setup_slack_ns,0.553645
+cdfe,synth_cells,50650
+cdfe,timed_endpoints,29181
+cdfe,wire_length_um,3.08359e+06
 cdfe_a1,bench_coef_power_from_ns,820587
 cdfe_a1,bench_coef_power_to_ns,1.3524e+06
 cdfe_a1,bench_latency_cycles,20

@@ -1,0 +1,202 @@
+.. ============================================================================
+.. rtl_mends.rst      New layouts of A0, A1 and B0 after the RTL mends
+.. ============================================================================
+
+===============================================
+RTL mends: new layouts of revisions A0, A1 and B0
+===============================================
+
+1 The change
+============
+
+Commit cf02ddc mends five faults of the shared RTL, so every revision needs a
+new layout. The causes and fixes are in the CDFE design review, R26 to R30,
+and the mechanisms as built in the specification, sections 4.2, 6, 7.2, 8.1
+and 9.2. In short:
+
+- the later stages' copies of the row settings load in a chain behind the
+  row's first active beat, so a row start never changes the settings of
+  beats already captured (``cdfe_stage_control``);
+- a long row sets its bank's tag at its row start (``cdfe_delay_store``);
+- the frame update takes its frame's sums and settings with the last
+  measured row's last active beat (``cdfe_estimator``);
+- a commit can be copied on the edge of the short set's load
+  (``cdfe_pix_ctrl``);
+- the coefficient macros' enable registers clear on the clock
+  (``cdfe_coef_store``).
+
+The bench gained one run, ``+test=update,tags,commit,breaks``. On the RTL
+before the mends its update, tags and commit tests fail on A0, and breaks
+stops B0's bench at ``p_capture_need``:
+
+::
+
+   ERROR [2220] BLACK_SHORT reads 003500ca after frame f+1, expected R 202 and B 202
+   ERROR [4466] BLACK_SHORT reads 00010004 after frame f+1, expected frame f's R 500 and B 500
+   ERROR [3136] short row 1 of R: 2048 of 2048 pixels differ from 301, first at beat 0:  3001 ...
+   ERROR [1170] COMMIT reads 00000003 60 cycles after frame 1's long frame start, expected 2
+   %Error: cdfe_delay_store.sv:287: Assertion failed in cdfe_tb.dut.u_delay_store.g_power_intent[1].p_capture_need
+
+On the mended RTL the bench passes 15 of 15 items on A0 and on B0, and the
+A1 copy 16 of 16.
+
+2 Coefficient macro controls
+============================
+
+No RTL run can show the reset hazard of R30, because the kit's macro model
+has no timing checks. ``make macro-drivers`` (scripts/macro_drivers.tcl)
+lists the flops behind each coefficient macro's ``A_MEN``, ``A_WEN`` and
+``A_REN`` with the source of each flop's reset pin. Each macro has the same
+four rows, so macro 0's are shown.
+
+Synthesized netlist before the mend (commit a22d952):
+
+::
+
+   Pin    Flop                                           Cell             Reset
+   A_MEN  u_coef_store/ram_enable\[0\]$_DFF_PN0_/Q       sg13g2_dfrbpq_1  pix_reset_n (sg13g2_nand2_2)
+   A_WEN  u_coef_store/ram_write$_DFF_PN0_/Q             sg13g2_dfrbpq_1  pix_reset_n (sg13g2_nand2_2)
+   A_REN  u_coef_store/ram_write$_DFF_PN0_/Q             sg13g2_dfrbpq_1  pix_reset_n (sg13g2_nand2_2)
+   A_REN  u_coef_store/ram_enable\[0\]$_DFF_PN0_/Q       sg13g2_dfrbpq_1  pix_reset_n (sg13g2_nand2_2)
+   MACRO DRIVERS DONE: 16 flop pins behind 4 macros
+
+Synthesized netlist after the mend:
+
+::
+
+   A_MEN  u_coef_store/ram_enable\[0\]$_SDFF_PN0_/Q      sg13g2_dfrbpq_1  u_coef_store/_0510_ (sg13g2_tiehi)
+   A_WEN  u_coef_store/ram_write$_SDFF_PP0_/Q            sg13g2_dfrbpq_1  u_coef_store/_0510_ (sg13g2_tiehi)
+   A_REN  u_coef_store/ram_write$_SDFF_PP0_/Q            sg13g2_dfrbpq_1  u_coef_store/_0510_ (sg13g2_tiehi)
+   A_REN  u_coef_store/ram_enable\[0\]$_SDFF_PN0_/Q      sg13g2_dfrbpq_1  u_coef_store/_0510_ (sg13g2_tiehi)
+   MACRO DRIVERS DONE: 16 flop pins behind 4 macros
+
+A0's final database of this record, after scan replacement:
+
+::
+
+   A_MEN  u_coef_store/ram_enable\[0\]$_SDFF_PN0_/Q      sg13g2_sdfrbpq_1 net5283 (sg13g2_tiehi)
+   A_WEN  u_coef_store/ram_write$_SDFF_PP0_/Q            sg13g2_sdfrbpq_1 net5288 (sg13g2_tiehi)
+
+The pixel reset now reaches these flops only through their D logic, so the
+macros' control pins change only just after a ``pix_clk`` edge. B0's final
+database gives the same flops and tie cells.
+
+3 Layout runs
+=============
+
+All layout runs were made with ``FLOW_CORES=8`` in the checkout's build
+folder, A0 and B0 side by side as ``make signoff`` runs them (A0's floorplan,
+then ``make final views`` beside ``make b0-views``).
+
+The first build, from 16:49 UTC at commit cf02ddc, reached A0's and B0's
+views. Its outline came out one row taller, 3,912.30 x 782.46 um, because the
+mends' cells (about 80 flops for the settings chain) took the area that
+``flow/outline.tcl`` sizes the die from over the rounding to 203 rows. That
+exceeds the locked die area of 3,031,713 um2, and the floorplan check showed
+it at the start of A0's sign-off:
+
+::
+
+   PASS  outline                die 3912.30 x 782.46 um, 5.000:1 against 5:1
+   PASS  utilization            51.9% against 52% +-2 (cells 872180, spares 20771, macros 656122 um2)
+
+The run was stopped. The outline is frozen from commit 5d36b2c at 202 rows of
+core, 3,893.40 x 778.68 um, and the starting utilization moves instead:
+
+::
+
+   rows 203 at 52%, 202 frozen, starting utilization 52.3%
+   die  0 0 3893.400 778.680
+   PASS  utilization            52.4% against 52% +-2 (cells 872173, spares 20771, macros 656122 um2)
+
+The second build started at 19:09. A0 reached its final database at 20:21
+and its views at 20:29. B0 stopped at 19:20 in the repair after global
+routing, where the installed resizer failed on its hold repair:
+
+::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_coef_store/lane_coef\[233\]$_DFF_P_/Q'.
+
+B0's first build had passed the same step. From commit 400438f B0 leaves out
+that repair (``b0/route.patch``, ``SKIP_INCREMENTAL_REPAIR``), and its ECO
+rounds on the routed database repair slew, capacitance, fanout and hold. B0
+was routed again from its clock-tree database from 20:43.
+
+.. table:: A0 layout of the second build (UTC)
+
+   ======================================  ========  ========  ================================
+   Step                                    Start     End       Note
+   ======================================  ========  ========  ================================
+   synthesis and floorplan                 19:09     19:10     frozen outline
+   placement and clock tree                19:10     19:14
+   global and detailed route               19:14     19:39     overflow 0, 0 violations
+   ECO rounds and antenna closure          19:39     20:14     3 rounds, 0 nets over the ratio
+   fill, final database, GDS and views     20:14     20:29
+   ======================================  ========  ========  ================================
+
+The A0 ECO rounds:
+
+::
+
+   Round 3: 0 pins over their limits on wires 1.3 times nominal, setup 0.766, hold 0.075
+   Antenna closure: 0 nets over the ratio, 0 diodes placed
+
+4 A0 sign-off
+=============
+
+``make a0-signoff FLOW_CORES=8`` (the floorplan, final, reset, clock and
+scan checks, then ``signoff run signoff/cdfe.toml -j 6 --record``) ran from
+20:39 to 22:04 beside A1's cut and B0's routing. Every project check passed:
+
+::
+
+   FLOORPLAN CHECK PASS: /work/main/build/flow/placed.odb
+   PASS  spare area             20771 um2, 2.05% of 1012637 um2 of standard cells with the spares, 2% or more wanted
+   PASS  spare reach            every one of 64814 placed cells within 60 um, farthest 57.5 um
+   FLOORPLAN CHECK PASS: /work/main/build/flow/final.odb
+   RESET CHECK PASS
+   CLOCK REPORT PASS: 87 spare flops, each on an ungated leaf of at most 8 sinks
+   SCAN FLUSH PASS
+
+The sign-off ran with the kit's extra DRC rules, since it was no release
+run, and wrote A0's figures to runs/signoff.csv:
+
+::
+
+   PASS  slack        39 of 39 items passed, 294 s
+   PASS  clocks       16 of 16 items passed, 656 s
+   PASS  bench        15 of 15 items passed, 661 s
+   PASS  lvs          11 of 11 items passed, 1756 s
+   PASS  power        4 of 4 items passed, 2822 s
+   PASS  gatesim      22 of 22 items passed, 3801 s
+   PASS  rtl          7 of 7 items passed, 3849 s
+           note: not a full proof: 12 of 20973 compare points rest on 20000 random cycles (u_estimator.clip_sum[10], u_estimator.clip_sum[11], u_estimator.clip_sum[12] and 9 more)
+   PASS  mutants      2 of 2 items passed, 4017 s
+   PASS  drc          3 of 3 items passed, 4687 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cdfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures against release 1.2's A0 are in the next table.
+
+.. table:: A0 before and after the mends
+
+   ================================  ==============  ==============
+   Figure                            release-1.2     this record
+   ================================  ==============  ==============
+   Setup, func, slow (ns)            +0.480          +0.554
+   Hold, fast (ns)                   +0.070          +0.066
+   Power, workload (mW)              104.77          104.98
+   Static IR drop                    0.086%          0.096%
+   Wire (m)                          3.058           3.084
+   Standard-cell area (um2)          1,005,092       1,012,637
+   Synthesized cells                 50,723          50,650
+   Timed endpoints                   28,938          29,181
+   Port-register skew, pix_clk (ns)  0.217           0.213
+   Clock-pin slew (ps)               81.4            75.8
+   Starting utilization              52.2%           52.4%
+   ================================  ==============  ==============
+
+The setup path is ``g_lane[5].u_lane/cds[0]`` to ``u_estimator/clip_value[72]``
+(+0.554 ns). The mutant survivors are those of
+earlier draws, renumbered by the changed RTL: 14, 91, 93, 108 and 110.

@@ -19,6 +19,16 @@ control (brown), spare groups (black).
 
 ## Status
 
+Commit cf02ddc mends five faults of the RTL shared by all revisions (CDFE
+design review, R26 to R30), so each revision needs a new layout (run record
+RTL mends: new layouts of revisions A0, A1 and B0, runs/rtl_mends.rst). On
+A0's new layout, with the outline frozen at the locked die, `signoff run
+signoff/cdfe.toml --record` is **SIGNOFF PASS** with 29 checks, setup +0.554
+ns and hold +0.066 ns, and runs/signoff.csv holds its figures. A1's cut and
+B0's layout on the mended RTL are not signed off at this commit. The
+release 1.2 text and the A1 and B0 figures below are of the RTL before the
+mends, and no `--release` run has been made on the new layouts.
+
 Release 1.2 is commit 3e39ba6. Its release run, release-1.2 (run record
 Release 1.2 of revisions A0, A1 and B0, runs/release_1_2.rst), is one `make
 signoff FLOW_CORES=8` in a clean clone with a build folder that started
