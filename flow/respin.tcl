@@ -284,15 +284,24 @@ dict set nets write_bit_2 [[[lindex $write_register 0] findITerm Q] getNet]
 set read_register [one_register {u_pix_ctrl/access_read_data\[2\]*}]
 set read_pin      [$read_register findITerm D]
 set read_mux      [[driver [$read_pin getNet]] getInst]
+set read_at_d     1
 if {[string match sg13g2_mux2_* [[$read_mux getMaster] getName]]} {
   foreach {data other} {A0 A1 A1 A0} {
     set source [driver [[$read_mux findITerm $other] getNet]]
     if {$source ne "" && [is_register [$source getInst]] && [string match *coef* [plain [[$source getInst] getName]]]} {
-      set read_pin [$read_mux findITerm $data]
+      set read_pin  [$read_mux findITerm $data]
+      set read_at_d 0
     }
   }
 }
 dict set nets read_bit_2_a0 [$read_pin getNet]
+
+# At the D pin the status bit is kept off coefficient reads by select_coef,
+# as in the RTL, since equivalence cannot use that the two selects exclude
+# each other.
+if {$read_at_d} {
+  dict set nets select_coef [[[one_register {u_pix_ctrl/select_coef*}] findITerm Q] getNet]
+}
 puts "Status bit joins the read word at [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName]"
 
 # ------------------------------------------------------------------------------
@@ -349,8 +358,10 @@ proc roomy {net loads x y} {
 
 lassign [centroid $status_flags] status_x status_y
 lassign [centre [$read_pin getInst]] read_x read_y
-foreach {role loads x y} [list status_reset 1 $status_x $status_y clear_strobe 1 $status_x $status_y \
-                            write_bit_2 1 $status_x $status_y select_status 2 $read_x $read_y] {
+set taps [list status_reset 1 $status_x $status_y clear_strobe 1 $status_x $status_y \
+            write_bit_2 1 $status_x $status_y select_status 2 $read_x $read_y]
+if {$read_at_d} { lappend taps select_coef 1 $read_x $read_y }
+foreach {role loads x y} $taps {
   set net [dict get $nets $role]
   set tap [roomy $net $loads $x $y]
   puts [format "Tap %-14s %s, %d loads, for %d more" $role [$tap getName] [sinks $tap] $loads]
@@ -455,6 +466,12 @@ set readback {
   nand Y no_flag_read    {A select_status B flag}
   mux  X read_bit_2      {S no_flag_read A0 select_status A1 read_bit_2_a0}
 }
+set readback_at_d {
+  nand Y no_flag_read    {A select_status B flag}
+  mux  X read_status     {S no_flag_read A0 select_status A1 read_bit_2_a0}
+  mux  X read_bit_2      {S select_coef A0 read_status A1 read_bit_2_a0}
+}
+if {$read_at_d} { set readback $readback_at_d }
 
 proc net_of {role} {
   global nets block

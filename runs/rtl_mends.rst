@@ -200,3 +200,105 @@ The figures against release 1.2's A0 are in the next table.
 The setup path is ``g_lane[5].u_lane/cds[0]`` to ``u_estimator/clip_value[72]``
 (+0.554 ns). The mutant survivors are those of
 earlier draws, renumbered by the changed RTL: 14, 91, 93, 108 and 110.
+
+5 A1 cut and sign-off
+=====================
+
+A1 was cut from A0's final database of section 3 with ``make a1-final
+a1-views a1-synth a1-check FLOW_CORES=8`` (20:39 to 22:04, beside A0's
+sign-off and B0's routing):
+
+::
+
+   Cells used: 35
+   Nets changed: 68
+   Antenna round 2: 0 nets violate
+   A1: setup WNS 0.765 ns TNS 0.000 ns, hold WNS 0.075 ns, violations slew 0 capacitance 0 fanout 5
+   RESET CHECK PASS
+   SCAN FLUSH PASS
+
+``signoff run signoff/cdfe_a1.toml -j 6 --record`` (22:04 to 22:55) failed
+on two checks, both on one register:
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 2023 s
+           fail registers: 1 of 6265 registers' next states differ from the synthesised netlist: u_pix_ctrl.access_read_data[2]
+   FAIL  rtl          5 of 6 items passed, 2458 s
+           fail registers: 1 of 6293 registers' next states differ from the RTL: u_pix_ctrl.access_read_data[2]
+   PASS  frozen       11 of 11 items passed, 260 s
+   PASS  gatesim      24 of 24 items passed, 2456 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF FAIL cdfe_a1 (not signed off): 28 passed; failed: equiv, rtl; not applicable: rebuilt, levels, faults, record
+
+The respin joins RN_SATURATED to the PIX_STATUS read word ahead of the
+coefficient-select mux of read-data bit 2 where the netlist keeps that mux.
+The mended A0 netlist no longer has it, so the bit joined at the read
+register's D pin, ``(select_status & flag) | D``. The RTL gives the status
+bit only when ``select_coef`` is clear. The two selects come from one
+address and never hold together, but the equivalence checks treat register
+states as free, so the next states differ where both are set. The gate-level
+runs, which keep the selects exclusive, passed 24 of 24.
+
+The commit that adds this section makes ``flow/respin.tcl`` add a mux on
+``select_coef`` when the bit joins at the D pin, so coefficient reads keep
+A0's bit, as in the RTL. That cut uses 36 spares and changes 71 nets. Its
+equivalence is given in section 8, and A1's whole sign-off was not run again.
+
+The figures of the failed run are in runs/signoff.csv under ``cdfe_a1``:
+setup +0.549 ns, hold +0.067 ns, 104.99 mW, frozen 11 of 11 (no cell added,
+removed, resized or moved), 424 nets rerouted against A0.
+
+6 B0 layout and sign-off
+========================
+
+B0, routed again without the repair after global routing (section 3), had
+many more pins over their limits at its ECO rounds than in its earlier
+builds (Revision B0, closure: 75, then 2, then 0), and the ECO stage's two
+repair rounds left 65 on wires 1.3 times nominal:
+
+::
+
+   Round 1: 421 pins over their limits on wires 1.3 times nominal, setup 0.461, hold -0.059
+   Round 2: 128 pins over their limits on wires 1.3 times nominal, setup 0.456, hold 0.012
+   Round 3: 65 pins over their limits on wires 1.3 times nominal, setup 0.456, hold 0.066
+   [WARNING FLW-0953] 65 electrical misses left after 2 rounds
+   Antenna closure: 0 nets over the ratio, 1 diodes placed
+
+B0's own checks passed (floorplan, final, frame against A0's new final
+database, reset, clock report and scan flush). ``make b0-signoff
+FLOW_CORES=8 SIGNOFF_CORES=8`` ran from 22:32. Its electrical check fails on
+the delay macros' data inputs and one capture register:
+
+::
+
+   FAIL  electrical   11 of 19 items passed, 183 s
+           fail slew/func/slow_1p08V_125C: 23 pins over; worst u_delay_store/g_bank[0].g_ram[1].u_ram/u_macro/A_DIN[36] 0.821 ns (at most 0.5952), u_delay_store/g_bank[0].g_ram[1].u_ram/u_macro/A_DIN[39] 0.693 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_delay_store/g_capture[0].capture[92]$_DFF_P_/Q 329.9 fF (at most 300)
+   PASS  slack        39 of 39 items passed, 188 s
+   PASS  frozen       4 of 4 items passed, 258 s
+   PASS  lvs          11 of 11 items passed, 927 s
+
+7 GDS XOR, spare map and antenna probe
+======================================
+
+On the first A1 cut of section 5 and A0 of section 3:
+
+::
+
+   GDS XOR PASS: 44 layers compared, 13 differ, all on metal, via and fill layers: 8/0 Metal1.drawing, 10/0 Metal2.drawing, 10/22 Metal2.filler, 19/0 Via1.drawing, 29/0 Via2.drawing, 30/0 Metal3.drawing, 30/22 Metal3.filler, 49/0 Via3.drawing, 50/0 Metal4.drawing, 50/22 Metal4.filler, 66/0 Via4.drawing, 67/0 Metal5.drawing, 67/22 Metal5.filler (315 s)
+   SPARE MAP: 319 groups, 1777 cells, 20771.3 um2 (2.05% of 1012636.6 um2), 35 used in A1, 20294.1 um2 (2.00%) left, written to /work/main/doc/spare_map.rst
+
+The antenna probe of Release 1.2 of revisions A0, A1 and B0, section 8, on
+A0's new GDS (``make antenna-strict``, one thread at low priority beside the
+sign-offs):
+
+::
+
+   gate (3379.575,273.85;3379.575,274.41;3379.705,274.41;3379.705,273.85)  ratio 204.0  5 rules: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   gate (3379.575,275.45;3379.575,276.435;3379.705,276.435;3379.705,275.45)  ratio 204.0  5 rules: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   2 gates flagged
+   ANTENNA STRICT FAIL
+
+The two gates are one input pin of a delay SRAM at the east end. The sign-off's
+``antenna`` check passes it, as before.

@@ -277,3 +277,13 @@ reached does not give.
      - 0
      - 888,178
      - Release 1.2 of revisions A0, A1 and B0. One ``make signoff`` from an empty build folder; A0 and B0 final databases equal byte for byte to those of A0's rebuild at fd0e953 and of b0-4 (B0's ECO setup +0.699, hold +0.053, area 888,323); ``--release`` SIGNOFF PASS for A0 (30 checks), A1 (31) and B0 (32) on that build; each revision's DRC with the kit's extra rules PASS on the same build; GDS XOR PASS, spare map unchanged; 3 h 59 min.
+   * - mends-1
+     - cf02ddc, 5d36b2c, 400438f
+     - A0 and B0 from the mended RTL, A1 respin, views, sign-off, XOR
+     - +0.766
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 892,944
+     - RTL mends: new layouts of revisions A0, A1 and B0. Outline frozen at 202 rows after a first build came out one row taller; A0 ``--record`` SIGNOFF PASS, 29 checks (setup +0.554, hold +0.066, 104.98 mW); A1 SIGNOFF FAIL on ``equiv`` and ``rtl`` (one register), respin gated by ``select_coef`` afterwards; B0 routed without the repair after global routing (RSZ-3009), ``electrical`` fails on 24 pins; GDS XOR PASS.

@@ -10,97 +10,84 @@ built with OpenROAD-flow-scripts.
 
 ![Routed CDFE, coloured by unit](doc/images/cdfe_routed.png)
 
-Routed layout of run pass-5, the closing run of revision A0, which the release
-run built again to the same figures: coefficient SRAMs at the west end and
-delay SRAMs at the east end (grey), each pair facing a 142 um channel, lanes
-0 to 7 (oranges, pinks, olives and cyans), estimator (red), coefficient store
-(blue), delay store (green), APB and pixel control (purple), capture and stage
-control (brown), spare groups (black).
+Routed layout of run mends-1, revision A0 on the mended RTL: coefficient
+SRAMs at the west end and delay SRAMs at the east end (grey), each pair
+facing a 142 um channel, lanes 0 to 7 (oranges, pinks, olives and cyans),
+estimator (red), coefficient store (blue), delay store (green), APB and pixel
+control (purple), capture and stage control (brown), spare groups (black).
 
 ## Status
 
-Commit cf02ddc mends five faults of the RTL shared by all revisions (CDFE
-design review, R26 to R30), so each revision needs a new layout (run record
-RTL mends: new layouts of revisions A0, A1 and B0, runs/rtl_mends.rst). On
-A0's new layout, with the outline frozen at the locked die, `signoff run
-signoff/cdfe.toml --record` is **SIGNOFF PASS** with 29 checks, setup +0.554
-ns and hold +0.066 ns, and runs/signoff.csv holds its figures. A1's cut and
-B0's layout on the mended RTL are not signed off at this commit. The
-release 1.2 text and the A1 and B0 figures below are of the RTL before the
-mends, and no `--release` run has been made on the new layouts.
+Commit cf02ddc mends five faults of the RTL that all revisions share (CDFE
+design review, R26 to R30), so each revision has a new layout, made in run
+mends-1 (run record RTL mends: new layouts of revisions A0, A1 and B0,
+runs/rtl_mends.rst). The die stays the locked outline, 3,893.40 x 778.68 um,
+now frozen at 202 rows of core, and the starting utilization moves to 52.4%.
 
-Release 1.2 is commit 3e39ba6. Its release run, release-1.2 (run record
-Release 1.2 of revisions A0, A1 and B0, runs/release_1_2.rst), is one `make
-signoff FLOW_CORES=8` in a clean clone with a build folder that started
-empty, from 04:09 to 08:09 UTC on 2026-12-23 (3 h 59 min, exit status 0). In that one build it
-made A0 and B0 from the RTL side by side, ran each revision's own checks, cut
-A1 from A0's final database, signed off all three revisions with `signoff
-run --release` on that build, at most two at a time, ran each revision's DRC
-with the kit's extra rules on the same build with its own `--out`, and then
-the GDS XOR and the spare map.
+- Revision A0 is **SIGNOFF PASS** on the mended RTL: `signoff run
+  signoff/cdfe.toml --record`, 29 checks, with the kit's extra DRC rules,
+  setup +0.554 ns, hold +0.066 ns, 105.0 mW. runs/signoff.csv holds its
+  figures.
+- Revision A1 is **not signed off** on the mended RTL. Its cut passed every
+  check but `equiv` and `rtl`, which both found one register,
+  `u_pix_ctrl.access_read_data[2]`: the respin joined RN_SATURATED at the read
+  register's D pin, outside the coefficient select that the mended netlist no
+  longer keeps as a mux. `flow/respin.tcl` now gates the bit with
+  `select_coef`, as the RTL does (record, sections 5 and 8); A1's whole
+  sign-off has not been run on that cut.
+- Revision B0 is **not signed off** on the mended RTL. The installed
+  resizer stopped in its hold repair after global routing (RSZ-3009), so B0
+  now leaves that repair to its ECO rounds (`b0/route.patch`). Those left 23
+  delay-macro data pins over the slew limit at slow (worst 0.821 ns against
+  0.595 ns) and one capture register over the capacitance limit, and
+  `electrical` fails (record, section 6).
+- signoff/pending lists these three misses. The GDS XOR of the new A1 cut
+  against the new A0 passes (44 layers, 13 differ, all metal, via or fill),
+  and the spare map is regenerated from the new layouts.
 
-- Revision A0 is **SIGNOFF PASS** at the release bars: 30 checks passed, the lock and `record` (22 of 22 figures within 2% of runs/signoff.csv) among them. Its DRC with the kit's extra rules passes on the same build.
-- Revision A1 is **SIGNOFF PASS** at the release bars: 31 checks passed, with `frozen` (11 of 11: no cell added, removed, resized or moved), the A1 cell goals (8 of 8), `electrical` (19 of 19) and `record` (22 of 22) among them. Its DRC with the kit's extra rules passes on the same build.
-- Revision B0 is **SIGNOFF PASS** at the release bars under the locked power bound of 108.7 mW: 32 checks passed, with `frozen` (4 of 4: A0's outline, pins, pin order and ports), `faults` (12 of 12), the goals (5 of 5, power_mw 98.49) and `record` (22 of 22) among them. Its DRC with the kit's extra rules passes on the same build.
-- The layer-by-layer XOR of the A0 and A1 GDS passes: 44 layers compared, 13 differ, all metal, via or metal fill. The spare map came out unchanged (320 groups, 35 spares used in A1, 2.01% left).
-- The A0 and B0 final databases of this run are equal byte for byte to those whose figures runs/signoff.csv holds (A0's release layout as rebuilt at commit fd0e953, on which A0's coef-window power was measured, and run b0-4), and every figure that the three `record` checks compared came out equal to runs/signoff.csv in every digit that the file keeps. The hand-off views of all three revisions come from this build (Release 1.2 of revisions A0, A1 and B0, section 9).
-
-The figures of record in runs/signoff.csv are release-1.1's for A0 and A1
-(commit 6f3ac71, which repeated release-1.0's) and run b0-4's for B0 (B0
-sources of commit 113fded, Revision B0, closure). Release 1.1 (commit
-6f3ac71, run record Release 1.1 under the corrected block limits) signed off
-A0 and A1 with `--record`, and its `--release` checks ran on a second build
-of the same layout; release 1.2's `--release` checks judge the release run's
-own build.
-
-Release 1.0 left both revisions SIGNOFF OPEN on the kit's TopMetal2 density
-rule (TM2.c, at least 25% on the block) alone. Its locked limits asked for
-the kit's density rules, which hold a whole filled chip, while TopMetal2
-belongs to the die and the block leaves it empty. The locked limits now leave
-those rules to the die, where TopMetal2 is drawn, and signoff/pending is
-empty. The block's fill check in `make final` holds every filled layer to the
-specification's density targets, a point or more inside the kit's limits
-(Activ 39.89%, Metal3 the lowest at 37.38% in A0 and 37.37% in A1), with
-TopMetal2 empty (specification, section 14).
+Release 1.2 (commit 3e39ba6, run record Release 1.2 of revisions A0, A1 and
+B0) signed off all three revisions at the release bars on the RTL before the
+mends, from one `make signoff` in a clean clone. Its layouts carry the five
+faults. No `make signoff` or `--release` run has been made on the mended RTL.
 
 The next table gives the requirements' targets against the measured figures
 of the three revisions. Runs are named as in the Table of the CDFE
-implementation runs. The sign-off figures were measured again by run
-release-1.2 (commit 3e39ba6), whose `record` checks found every figure of
-runs/signoff.csv repeated; they are the recorded figures of run release-1.1
-(commit 6f3ac71, repeating release-1.0 of commit d375aa8) for A0 and A1 and
-of run b0-4 (commit 569a0bf, whose B0 sources are 113fded's; Revision B0,
-closure, sections 4 to 6) for B0, unless another source is named. The RTL
-function figures are those of the RTL frozen at commit 75f1c65, and A1's of
-its patched copy. A0's coef-window power comes from `signoff run
-signoff/cdfe_a0_coef.toml --only power` on A0's rebuilt release layout at
-commit 2bc69c4, whose final database (built at commit fd0e953) release-1.2 built again byte for byte.
+implementation runs. The A0 column is A0's layout on the mended RTL, run
+mends-1 (RTL of commit cf02ddc, outline of 5d36b2c; run record RTL mends:
+new layouts of revisions A0, A1 and B0), whose figures runs/signoff.csv
+holds. The A1 and B0 columns are still those of the RTL before the mends:
+run release-1.2 (commit 3e39ba6), which repeated release-1.1's figures
+(commit 6f3ac71) for A1 and run b0-4's (commit 569a0bf) for B0, unless
+another source is named; their mended layouts are not signed off (Status).
+A0's coef-window power comes from `signoff run signoff/cdfe_a0_coef.toml
+--only power` on A0's release layout before the mends (commit 2bc69c4) and
+was not measured again.
 
 | Target | Requirement | A0 | A1 | B0 | Source | State |
 |---|---|---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.480 ns (func, slow) | met in both modes at every corner, worst +0.479 ns | met in both modes at every corner, worst +0.484 ns (func, slow) | `signoff` (`slack`) | met |
-| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns (fast) | met in both modes at every corner, worst +0.067 ns | met in both modes at every corner, worst +0.068 ns (fast) | `signoff` (`slack`) | met |
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.554 ns (func, slow) | met in both modes at every corner, worst +0.479 ns | met in both modes at every corner, worst +0.484 ns (func, slow) | `signoff` (`slack`) | met |
+| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.066 ns (fast) | met in both modes at every corner, worst +0.067 ns | met in both modes at every corner, worst +0.068 ns (fast) | `signoff` (`slack`) | met |
 | Throughput | 264 cycles per exposure row, sustained | 264 | 264 | 264 | bench run `workload` (`bench`, `gatesim`) | met |
 | Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | 20 on every beat of every run | 20 on every beat of every run | all bench runs | met |
 | Outline | 5:1 strip | 3,893.40 x 778.68 um, 3,031,713 um2, the locked outline | the A0 outline (`frozen`) | the A0 outline, pins, pin order and ports (`frozen`, `make b0-frame`) | `signoff` (`lock`, `goals`, `frozen`) | met |
-| Starting utilization, spares included | 52% | 52.2% in the locked die, with the spares sized for the final area | as A0, no cell added | 52.2% in A0's die | `make check-floorplan` | met |
-| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.06% of the final standard-cell area (2.33% at placement), every one of 64,775 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | 35 spare cells used, 20,198 um2 (2.01%) left (A1 need not meet the reserve) | 2.19% of the final standard-cell area (2.33% at placement), every one of 64,527 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | `make check-final`, `make spare-map` | met |
+| Starting utilization, spares included | 52% | 52.4% in the locked die, which is frozen at 202 rows of core | as A0, no cell added | 52.2% in A0's die | `make check-floorplan` | met |
+| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.05% of the final standard-cell area (2.33% at placement), every one of 64,814 placed cells within 60 um, farthest 57.5 um, 319 groups, 87 flops | 35 spare cells used, 20,198 um2 (2.01%) left (A1 need not meet the reserve) | 2.19% of the final standard-cell area (2.33% at placement), every one of 64,527 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | `make check-final`, `make spare-map` | met |
 | Metal-only respin | no cell added, removed, resized or moved; only metal and via layers change | \- | cells added, removed, resized and moved 0; placement, base layers, clock tree, pins, outline and ports as A0; the XOR finds 13 of 44 layers differing, all metal, via or metal fill | \- (an all-layer revision) | `signoff` (`frozen`, `goals`), `make gds-xor` | met |
-| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 20,816 of 20,826 points against the A0 RTL in release-1.1 (10 bits of `clip_sum`, [6] to [15], on random cycles; release-1.0 left 17 bits of `u_estimator.clip_sum` ([6] to [15]), `cds_sum` ([10]) and `corrected_sum` ([6] to [10], [12])); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs, of which `edges` and `black` drive these sums far from zero | as A0 against the patched RTL, with 20,756 of 20,772 points proved and 16 bits of the same sums on random cycles (10, all in `clip_sum`, in release-1.1 and its release check), and `clamp` also drives them | `equiv` proves the final netlist equal to B0's synthesized one at every point; `rtl` proves 6,211 of 6,221 register next states against B0's RTL, the 10 others bits of `clip_sum` on random cycles | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
+| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 20,961 of 20,973 points against the A0 RTL (12 bits of `u_estimator.clip_sum` on random cycles); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs | as A0 against the patched RTL, with 20,756 of 20,772 points proved and 16 bits of the same sums on random cycles (10, all in `clip_sum`, in release-1.1 and its release check), and `clamp` also drives them | `equiv` proves the final netlist equal to B0's synthesized one at every point; `rtl` proves 6,211 of 6,221 register next states against B0's RTL, the 10 others bits of `clip_sum` on random cycles | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
 | Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | as A0 | as A0 | `signoff` (`routing`, `grid`) | met |
-| Static IR drop | 2% per rail | 0.086% (1.03 mV) at 104.8 mW, fed at every TopMetal1 supply pin | 0.086% (1.03 mV) at 104.8 mW | 0.098% (1.18 mV) at 98.5 mW (coef window) | `signoff` (`ir`, `power`) | met |
-| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; insertion 2.479 ns (pix_clk) and 1.561 ns (apb_pclk) at slow, port-register skew 0.217 ns, clock-pin slew 81 ps at worst; every SRAM clock 0.389 to 0.428 ns ahead of its registers at slow | passes (16 of 16 items), the tree of A0; the new flag on the ungated leaf clknet_leaf_12_pix_clk_regs, 8 sinks with it | passes (16 of 16); insertion 2.771 ns (pix_clk) and 1.551 ns (apb_pclk) at slow, port-register skew 0.298 ns (sign-off) and 0.103 ns off the mean (`make clock-report`), clock-pin slew 83 ps; every SRAM clock 0.335 to 0.457 ns ahead of its registers | `signoff` (`clocks`), `make clock-report` | met |
+| Static IR drop | 2% per rail | 0.096% (1.15 mV) at 105.0 mW, fed at every TopMetal1 supply pin | 0.086% (1.03 mV) at 104.8 mW | 0.098% (1.18 mV) at 98.5 mW (coef window) | `signoff` (`ir`, `power`) | met |
+| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; mean pix_clk arrival 2.600 ns at slow, port-register skew 0.213 ns (pix_clk) and 0.219 ns (apb_pclk), clock-pin slew 76 ps at worst | passes (16 of 16 items), the tree of A0; the new flag on the ungated leaf clknet_leaf_12_pix_clk_regs, 8 sinks with it | passes (16 of 16); insertion 2.771 ns (pix_clk) and 1.551 ns (apb_pclk) at slow, port-register skew 0.298 ns (sign-off) and 0.103 ns off the mean (`make clock-report`), clock-pin slew 83 ps; every SRAM clock 0.335 to 0.457 ns ahead of its registers | `signoff` (`clocks`), `make clock-report` | met |
 | Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | every pin within its limits at every corner, in both modes (the first cut had one fanout pin at 9 against 8) | every pin within its limits at every corner, in both modes | `signoff` (`electrical`) | met |
-| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers (50,462 at 12 bits, 51,680 at 14); the specification's plan is corrected to this count by unit (section 13.1) | as A0, on spares | A0's RTL with B0's read gating: 50,710 synthesized cells as the sign-off counts them (A0 50,723 by the same count) | First synthesis and placement of the full CDFE, section 6, scripts/cell_count.tcl | above the estimate |
-| Density | the specification's density targets, a point inside the kit's limits, TopMetal2 left to the die | every filled layer within its target: Activ 39.89%, GatPoly 23.91%, Metal1 to Metal5 37.38 to 42.62%, TopMetal1 31.47%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | every filled layer within its target (fill check in `make b0-final`), TopMetal2 empty | fill check in `make final` and `make a1-final` (scripts/metal_fill.py) | met, with the kit's density rules judged on the die |
-| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,196 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | 9 chains, 6,196 flops, every chain flushes on the final database | scripts/scan_flush.sh | met |
-| Function | bench, coverage, mutants | `bench` 14 of 14 items on the RTL, `gatesim` 20 of 20 on both netlists; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 14 of 14 on B0's RTL, `gatesim` 20 of 20; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 17 of 20; faults 12 of 12 power faults caught | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | `--release` SIGNOFF PASS, 30 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 29 passed (release-1.1); 104.8 mW, 3.06 m of wire, 0 router violations | `--release` SIGNOFF PASS, 31 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 30 passed (release-1.1) | `--release` SIGNOFF PASS, 32 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 31 passed (run b0-4) | `signoff run --release`, `--record` | met |
+| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers before the RTL mends (50,462 at 12 bits, 51,680 at 14); 50,650 synthesized cells as the sign-off counts them after the mends | as A0, on spares | A0's RTL with B0's read gating: 50,710 synthesized cells as the sign-off counts them (A0 50,723 by the same count) | First synthesis and placement of the full CDFE, section 6, scripts/cell_count.tcl | above the estimate |
+| Density | the specification's density targets, a point inside the kit's limits, TopMetal2 left to the die | every filled layer within its target: Activ 39.98%, GatPoly 24.03%, Metal1 to Metal5 37.44 to 42.53%, TopMetal1 31.30%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | every filled layer within its target (fill check in `make b0-final`), TopMetal2 empty | fill check in `make final` and `make a1-final` (scripts/metal_fill.py) | met, with the kit's density rules judged on the die |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,264 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | 9 chains, 6,196 flops, every chain flushes on the final database | scripts/scan_flush.sh | met |
+| Function | bench, coverage, mutants | `bench` 15 of 15 items on the RTL, `gatesim` 22 of 22 on both netlists; coverage 99.3% lines, 98.4% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 14 of 14 on B0's RTL, `gatesim` 20 of 20; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 17 of 20; faults 12 of 12 power faults caught | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
+| Sign-off | SIGNOFF PASS for A0 and A1 | `--record` SIGNOFF PASS, 29 checks passed, with the kit's extra DRC rules (mends-1); 105.0 mW, 3.08 m of wire, 0 router violations. No `--release` run on this layout | mends-1: `--record` SIGNOFF FAIL, 28 checks passed, `equiv` and `rtl` failed on one register (signoff/pending). Before the mends: `--release` SIGNOFF PASS, 31 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 30 passed (release-1.1) | mends-1: `electrical` fails on 23 slew and 1 capacitance pins (signoff/pending). Before the mends: `--release` SIGNOFF PASS, 32 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 31 passed (run b0-4) | `signoff run --release`, `--record` | A0 met; A1 and B0 open
 | Power, B0 | at most 108.7 mW in the coef window, a tenth below A0's figure there (locked) | 120.78 mW in the coef window (127.25 mW with the SRAMs counted from their accesses); 104.77 mW in the workload run | \- | 98.49 mW in the coef window (104.77 mW with the SRAMs counted from their accesses); 56.60 mW in the workload run | `signoff` (`power`, `goals`), scripts/power_breakdown.py | met |
 
 Open items beyond the table:
 
-- The kit's antenna deck run without its credit for a driver that only a higher metal joins (`scripts/antenna_strict.sh`, a probe beside the sign-off) flags six SRAM input gates in A0 and A1 and none in B0 (Release 1.2 of revisions A0, A1 and B0, section 8). They lie on two nets, `u_coef_store/net13862` to `A_DIN[0]` of coefficient SRAMs 2 and 3 (cumulative ratio 204.6 against the rule's 200, almost all Metal2) and `u_delay_store/g_bank[1].g_ram[1].u_ram/net13679` to `A_DIN[10]` of that delay SRAM (204.4), each driven by a placement buffer and reaching no diode. The kit's deck and the router's antenna check, which the sign-off runs, pass them. They stay in the released layouts; a diode at each of the three pins, or a layer change on the Metal2 run, would clear them in a later revision.
+- The kit's antenna deck run without its credit for a driver that only a higher metal joins (`scripts/antenna_strict.sh`, a probe beside the sign-off) flags two gates of one delay-SRAM input on run mends-1's A0 GDS, at a cumulative ratio of 204.0 against the rule's 200 (RTL mends, section 7). Release 1.2's A0 and A1 had six such gates on two nets, and its B0 none. The kit's deck and the router's antenna check, which the sign-off runs, pass them. A diode at the pin, or a layer change of the run, would clear them.
 - Five mutants of the default draw survive in both revisions (CDFE
   verification, section 3). Four only waste power, an SRAM read or a register
   group clocked for nothing, and show only at the macros' enable pins and at
@@ -119,6 +106,9 @@ Open items beyond the table:
 - The design is one flat level, so no flat-timing script is needed.
 
 ## Revision B0
+
+The figures of this section are of B0 on the RTL before the mends. B0 on the
+mended RTL is not signed off (Status).
 
 Revision B0 is an all-layer revision of A0 for lower power, in A0's die: the
 same function, ports, clocks, modes, latency, throughput, die, core, macro
