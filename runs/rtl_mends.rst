@@ -302,3 +302,35 @@ sign-offs):
 
 The two gates are one input pin of a delay SRAM at the east end. The sign-off's
 ``antenna`` check passes it, as before.
+
+The rest of B0's sign-off (22:32 to 23:25) passed, with the kit's extra DRC
+rules, so ``electrical`` is B0's one miss:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2648 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 122 s
+   SIGNOFF FAIL cdfe_b0 (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, record
+
+.. table:: B0 before and after the mends
+
+   ================================  ==============  ==============
+   Figure                            run b0-4        this record
+   ================================  ==============  ==============
+   Setup, func, slow (ns)            +0.484          +0.230
+   Hold, fast (ns)                   +0.068          +0.052
+   Power, coef window (mW)           98.49           97.66
+   Static IR drop                    0.098%          0.073%
+   Wire (m)                          3.061           3.023
+   Standard-cell area (um2)          946,115         945,756
+   Synthesized cells                 50,710          50,615
+   Port-register skew, pix_clk (ns)  0.298           0.249
+   Clock-pin slew (ps)               82.7            79.8
+   ================================  ==============  ==============
+
+B0's setup margin fell with the repair after global routing left out. Its
+figures are in runs/signoff.csv under ``cdfe_b0``. The next step is more
+repair rounds in B0's ECO stage (``flow/eco.tcl`` stops after two), or the
+repair after global routing back with another hold margin, on B0's routed
+database.

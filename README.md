@@ -39,8 +39,10 @@ now frozen at 202 rows of core, and the starting utilization moves to 52.4%.
   resizer stopped in its hold repair after global routing (RSZ-3009), so B0
   now leaves that repair to its ECO rounds (`b0/route.patch`). Those left 23
   delay-macro data pins over the slew limit at slow (worst 0.821 ns against
-  0.595 ns) and one capture register over the capacitance limit, and
-  `electrical` fails (record, section 6).
+  0.595 ns) and one capture register over the capacitance limit, so
+  `electrical` fails. Its 30 other checks pass, among them the kit's extra
+  DRC rules, `faults` 12 of 12 and the power goal at 97.66 mW against
+  108.7 mW, with setup +0.230 ns and hold +0.052 ns (record, section 6).
 - signoff/pending lists these three misses. The GDS XOR of the new A1 cut
   against the new A0 passes (44 layers, 13 differ, all metal, via or fill),
   and the spare map is regenerated from the new layouts.
