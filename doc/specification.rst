@@ -476,7 +476,7 @@ The outline is a 5:1 strip between the ADC array and the formatter.
 Utilization counts standard cells, spares included, plus macros over the core
 area, measured after global placement before timing repair, and starts at 52%.
 With the locked die and the spares sized for the final area, the placed
-design starts at 52.2%.
+design starts at 52.4% (run mends-1).
 The macro area is 656,122 um2. The die follows from the synthesized standard
 cell area ``Ac`` (logic, scan flops and port buffers), a repair allowance of
 9% measured on the first placement, and spares of 2% of the placed standard
