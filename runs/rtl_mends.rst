@@ -334,3 +334,52 @@ figures are in runs/signoff.csv under ``cdfe_b0``. The next step is more
 repair rounds in B0's ECO stage (``flow/eco.tcl`` stops after two), or the
 repair after global routing back with another hold margin, on B0's routed
 database.
+
+8 A1 cut again
+==============
+
+A1 was cut again at commit 41ad773 with the ``select_coef`` mux (``make
+a1-final a1-synth FLOW_CORES=6``, 23:00 to 23:39):
+
+::
+
+   Cells used: 36
+   Nets changed: 71
+   Antenna round 2: 0 nets violate
+   A1: setup WNS 0.764 ns TNS 0.000 ns, hold WNS 0.075 ns, violations slew 0 capacitance 0 fanout 5
+
+``signoff run signoff/cdfe_a1.toml -j 6 --only equiv,rtl --out
+build/signoff/a1-equiv`` then found every point equal. Both checks still
+failed, but only on the two pending rows of section 5, which nothing failed
+under any more:
+
+::
+
+   FAIL  equiv        6 of 7 items passed, 19 s
+           fail pending/*: nothing fails under the pending row cdfe_a1:equiv: remove the row
+   FAIL  rtl          7 of 8 items passed, 92 s
+           fail pending/*: nothing fails under the pending row cdfe_a1:rtl: remove the row
+           note: not a full proof: 9 of 21042 compare points rest on 20000 random cycles (u_estimator.clip_sum[10], u_estimator.clip_sum[11], u_estimator.clip_sum[12] and 6 more)
+
+The rows were removed. The GDS XOR and the spare map were run again on this
+cut:
+
+::
+
+   GDS XOR PASS: 44 layers compared, 13 differ, all on metal, via and fill layers: 8/0 Metal1.drawing, 10/0 Metal2.drawing, 10/22 Metal2.filler, 19/0 Via1.drawing, 29/0 Via2.drawing, 30/0 Metal3.drawing, 30/22 Metal3.filler, 49/0 Via3.drawing, 50/0 Metal4.drawing, 50/22 Metal4.filler, 66/0 Via4.drawing, 67/0 Metal5.drawing, 67/22 Metal5.filler (124 s)
+   SPARE MAP: 319 groups, 1777 cells, 20771.3 um2 (2.05% of 1012636.6 um2), 36 used in A1, 20275.9 um2 (2.00%) left, written to /work/main/doc/spare_map.rst
+
+9 Not run or not checked
+========================
+
+- A1's whole sign-off was not run on the cut of section 8, only ``equiv``
+  and ``rtl``; its ``frozen``, timing, electrical, LVS, DRC and bench checks
+  stand on the first cut of section 5, which differs from it by one mux and
+  three nets. A1's ``a1-check`` (reset check and scan flush) and views were
+  not run on it either.
+- B0 is not signed off (section 6).
+- No ``make signoff`` and no ``--release`` run was made on the mended RTL,
+  and A0's coef-window power was not measured again.
+- The antenna probe was run on A0's new GDS only.
+- The layout runs shared the machine with sign-offs, so their stage times
+  are longer than alone and are no guide to the release run's length.

@@ -286,4 +286,4 @@ reached does not give.
      - 0
      - 0
      - 892,944
-     - RTL mends: new layouts of revisions A0, A1 and B0. Outline frozen at 202 rows after a first build came out one row taller; A0 ``--record`` SIGNOFF PASS, 29 checks (setup +0.554, hold +0.066, 104.98 mW); A1 SIGNOFF FAIL on ``equiv`` and ``rtl`` (one register), respin gated by ``select_coef`` afterwards; B0 routed without the repair after global routing (RSZ-3009), ``electrical`` fails on 24 pins; GDS XOR PASS.
+     - RTL mends: new layouts of revisions A0, A1 and B0. Outline frozen at 202 rows after a first build came out one row taller; A0 ``--record`` SIGNOFF PASS, 29 checks (setup +0.554, hold +0.066, 104.98 mW); A1 SIGNOFF FAIL on ``equiv`` and ``rtl`` (one register), second cut with a ``select_coef`` mux passes ``equiv`` and ``rtl``; B0 routed without the repair after global routing (RSZ-3009), ``electrical`` fails on 24 pins; GDS XOR PASS.

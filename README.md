@@ -28,13 +28,14 @@ now frozen at 202 rows of core, and the starting utilization moves to 52.4%.
   signoff/cdfe.toml --record`, 29 checks, with the kit's extra DRC rules,
   setup +0.554 ns, hold +0.066 ns, 105.0 mW. runs/signoff.csv holds its
   figures.
-- Revision A1 is **not signed off** on the mended RTL. Its cut passed every
-  check but `equiv` and `rtl`, which both found one register,
+- Revision A1 is **not signed off** on the mended RTL. Its first cut passed
+  every check but `equiv` and `rtl`, which both found one register,
   `u_pix_ctrl.access_read_data[2]`: the respin joined RN_SATURATED at the read
   register's D pin, outside the coefficient select that the mended netlist no
   longer keeps as a mux. `flow/respin.tcl` now gates the bit with
-  `select_coef`, as the RTL does (record, sections 5 and 8); A1's whole
-  sign-off has not been run on that cut.
+  `select_coef`, as the RTL does, and on that second cut `equiv` and `rtl`
+  find every point equal (record, sections 5 and 8). A1's whole sign-off has
+  not been run on the second cut.
 - Revision B0 is **not signed off** on the mended RTL. The installed
   resizer stopped in its hold repair after global routing (RSZ-3009), so B0
   now leaves that repair to its ECO rounds (`b0/route.patch`). Those left 23
@@ -43,9 +44,9 @@ now frozen at 202 rows of core, and the starting utilization moves to 52.4%.
   `electrical` fails. Its 30 other checks pass, among them the kit's extra
   DRC rules, `faults` 12 of 12 and the power goal at 97.66 mW against
   108.7 mW, with setup +0.230 ns and hold +0.052 ns (record, section 6).
-- signoff/pending lists these three misses. The GDS XOR of the new A1 cut
-  against the new A0 passes (44 layers, 13 differ, all metal, via or fill),
-  and the spare map is regenerated from the new layouts.
+- signoff/pending lists B0's miss. The GDS XOR of A1's second cut against
+  the new A0 passes (44 layers, 13 differ, all metal, via or fill), and the
+  spare map is regenerated from them (36 spares used, 2.00% left).
 
 Release 1.2 (commit 3e39ba6, run record Release 1.2 of revisions A0, A1 and
 B0) signed off all three revisions at the release bars on the RTL before the
@@ -84,7 +85,7 @@ was not measured again.
 | Density | the specification's density targets, a point inside the kit's limits, TopMetal2 left to the die | every filled layer within its target: Activ 39.98%, GatPoly 24.03%, Metal1 to Metal5 37.44 to 42.53%, TopMetal1 31.30%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | every filled layer within its target (fill check in `make b0-final`), TopMetal2 empty | fill check in `make final` and `make a1-final` (scripts/metal_fill.py) | met, with the kit's density rules judged on the die |
 | Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,264 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | 9 chains, 6,196 flops, every chain flushes on the final database | scripts/scan_flush.sh | met |
 | Function | bench, coverage, mutants | `bench` 15 of 15 items on the RTL, `gatesim` 22 of 22 on both netlists; coverage 99.3% lines, 98.4% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 14 of 14 on B0's RTL, `gatesim` 20 of 20; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 17 of 20; faults 12 of 12 power faults caught | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | `--record` SIGNOFF PASS, 29 checks passed, with the kit's extra DRC rules (mends-1); 105.0 mW, 3.08 m of wire, 0 router violations. No `--release` run on this layout | mends-1: `--record` SIGNOFF FAIL, 28 checks passed, `equiv` and `rtl` failed on one register (signoff/pending). Before the mends: `--release` SIGNOFF PASS, 31 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 30 passed (release-1.1) | mends-1: `electrical` fails on 23 slew and 1 capacitance pins (signoff/pending). Before the mends: `--release` SIGNOFF PASS, 32 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 31 passed (run b0-4) | `signoff run --release`, `--record` | A0 met; A1 and B0 open
+| Sign-off | SIGNOFF PASS for A0 and A1 | `--record` SIGNOFF PASS, 29 checks passed, with the kit's extra DRC rules (mends-1); 105.0 mW, 3.08 m of wire, 0 router violations. No `--release` run on this layout | mends-1: first cut `--record` SIGNOFF FAIL, 28 checks passed, `equiv` and `rtl` failed on one register; second cut passes `equiv` and `rtl`, whole sign-off not run. Before the mends: `--release` SIGNOFF PASS, 31 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 30 passed (release-1.1) | mends-1: `electrical` fails on 23 slew and 1 capacitance pins (signoff/pending). Before the mends: `--release` SIGNOFF PASS, 32 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 31 passed (run b0-4) | `signoff run --release`, `--record` | A0 met; A1 and B0 open
 | Power, B0 | at most 108.7 mW in the coef window, a tenth below A0's figure there (locked) | 120.78 mW in the coef window (127.25 mW with the SRAMs counted from their accesses); 104.77 mW in the workload run | \- | 98.49 mW in the coef window (104.77 mW with the SRAMs counted from their accesses); 56.60 mW in the workload run | `signoff` (`power`, `goals`), scripts/power_breakdown.py | met |
 
 Open items beyond the table:
