@@ -30,15 +30,15 @@ cdfe_a1,core_area_um2,2.95736e+06
 cdfe_a1,die_area_um2,3.03171e+06
 cdfe_a1,excepted_endpoints,2460
 cdfe_a1,exceptions,10
-cdfe_a1,hold_slack_ns,0.06719
+cdfe_a1,hold_slack_ns,0.067197
 cdfe_a1,latency_spread_cycles,0
 cdfe_a1,max_delays_ns,47.142
 cdfe_a1,period_ns,7.142
-cdfe_a1,power_mw,104.987
-cdfe_a1,setup_slack_ns,0.548734
+cdfe_a1,power_mw,104.988
+cdfe_a1,setup_slack_ns,0.546942
 cdfe_a1,synth_cells,50572
 cdfe_a1,timed_endpoints,29187
-cdfe_a1,wire_length_um,3.08799e+06
+cdfe_a1,wire_length_um,3.08829e+06
 cdfe_b0,bench_coef_power_from_ns,820587
 cdfe_b0,bench_coef_power_to_ns,1.3524e+06
 cdfe_b0,bench_latency_cycles,20
