@@ -173,3 +173,8 @@ named by their ``+test=`` argument.
      - serious
      - Those registers clear on the clock from the synchronised reset (specification, section 9.2).
      - ``make macro-drivers`` on the synthesized and final netlists: the flops' reset pins go from ``pix_reset_n`` to a tie cell. The macro model has no timing checks, so no simulation can show the hazard.
+   * - R31
+     - B0 on the mended RTL skipped the flow's whole repair after global routing, whose hold repair stopped with RSZ-3009, so its design repair was lost too: the ECO started from 421 pins over their limits, and two rounds left 23 delay-SRAM data pins over the slew limit and one register over the capacitance limit at sign-off.
+     - serious
+     - B0's global-route hook runs the design repair itself, on the global routes and before the diodes, with 20% margins; setup and hold stay with the ECO, which may take four repair rounds in B0 (``b0/route.patch``).
+     - Run mends-2: the ECO starts from 107 misses and ends at 0 after one round; B0's ``electrical`` passes in its ``--record`` and ``--release`` runs (RTL mends, sections 10 and 11).

@@ -340,18 +340,20 @@ All inputs, clocks and resets included, are assumed to be driven by a
 ``sg13g2_buf_4``, and all outputs to drive 10 fF.
 
 The mean arrival of each clock at its registers, measured from its pin in
-the pass-5 sign-off (check ``clocks``), is given in the next table. The
-budgets above hold when the ADC, the formatter and the APB master are clocked
-in step with these arrivals. At the slow corner the port registers lie within
-0.217 ns of the mean for ``pix_clk`` and 0.178 ns for ``apb_pclk``.
+A0's ``--release`` sign-off of run mends-2 (check ``clocks``), is given in
+the next table. The budgets above hold when the ADC, the formatter and the
+APB master are clocked in step with these arrivals. At the slow corner the
+port registers lie within 0.213 ns of the mean for ``pix_clk`` and 0.219 ns
+for ``apb_pclk``. A1 has A0's clock tree, and its sign-off gives the same
+arrivals.
 
 .. table:: Mean clock arrival at the registers
 
    ========  ========  ========  ========
    Clock     Slow      Typical   Fast
    ========  ========  ========  ========
-   pix_clk   2.479 ns  1.582 ns  1.088 ns
-   apb_pclk  1.561 ns  0.991 ns  0.673 ns
+   pix_clk   2.600 ns  1.660 ns  1.140 ns
+   apb_pclk  1.575 ns  0.999 ns  0.676 ns
    ========  ========  ========  ========
 
 4.3 Resets
@@ -544,31 +546,29 @@ outline, pins, pin order and ports to A0's final database, and ``make
 b0-frame`` finds B0's die, core, 441 ports with their pin shapes and eight
 macros equal to A0's. The bench runs on B0's RTL and netlists give 20 cycles
 of latency on every beat and 264 cycles a row, as in A0 (Revision B0,
-closure, section 5). The pin definitions script writes B0's pin table from
+closure, section 5; RTL mends, section 11). The pin definitions script writes B0's pin table from
 its final database (439 pins, ``make b0-views``).
 
 B0's views are made by ``make b0-views`` in ``build/b0/build/views/``, in the
 form of section 5. Its clock tree differs from A0's, so its Liberty models
 and its mean clock arrivals differ:
 
-.. table:: Mean clock arrival at the registers, B0 (run b0-4's sign-off)
+.. table:: Mean clock arrival at the registers, B0 (``--release`` sign-off of run mends-2)
 
    ========  ========  ========  ========
    Clock     Slow      Typical   Fast
    ========  ========  ========  ========
-   pix_clk   2.771 ns  1.718 ns  1.141 ns
-   apb_pclk  1.551 ns  0.966 ns  0.642 ns
+   pix_clk   2.731 ns  1.693 ns  1.123 ns
+   apb_pclk  1.710 ns  1.058 ns  0.698 ns
    ========  ========  ========  ========
 
 The port budgets of section 4.2 count from these arrivals. At the slow corner
-B0's port registers lie within 0.298 ns of the mean for ``pix_clk`` and
-0.263 ns for ``apb_pclk`` in the sign-off's measure (A0: 0.217 and 0.178 ns);
-the earliest pix_clk port registers are the ADC capture registers. These are
-run b0-4's figures, which the ``--release`` sign-off of release 1.2 measured
-again on its own build.
+B0's port registers lie within 0.236 ns of the mean for ``pix_clk`` and
+0.245 ns for ``apb_pclk`` in the sign-off's measure (A0: 0.213 and 0.219 ns);
+the earliest pix_clk port registers are the ADC capture registers.
 
-B0's views of record are those of the release 1.2 run's build (Release 1.2
-of revisions A0, A1 and B0, section 9): the GDS, the LEF, the netlist, the
+B0's views of record are those of run mends-2's build (RTL mends: new
+layouts of revisions A0, A1 and B0, section 10): the GDS, the LEF, the netlist, the
 pin table, the SPEF and the Liberty model of each corner (slow, typ, fast;
 each model written with one corner loaded) and the SDC of each mode. The pin
 and latency definitions of sections 2 and 3 hold for B0 unchanged: its LEF

@@ -369,17 +369,207 @@ cut:
    GDS XOR PASS: 44 layers compared, 13 differ, all on metal, via and fill layers: 8/0 Metal1.drawing, 10/0 Metal2.drawing, 10/22 Metal2.filler, 19/0 Via1.drawing, 29/0 Via2.drawing, 30/0 Metal3.drawing, 30/22 Metal3.filler, 49/0 Via3.drawing, 50/0 Metal4.drawing, 50/22 Metal4.filler, 66/0 Via4.drawing, 67/0 Metal5.drawing, 67/22 Metal5.filler (124 s)
    SPARE MAP: 319 groups, 1777 cells, 20771.3 um2 (2.05% of 1012636.6 um2), 36 used in A1, 20275.9 um2 (2.00%) left, written to /work/main/doc/spare_map.rst
 
-9 Not run or not checked
-========================
+9 A1 signed off on the second cut
+=================================
 
-- A1's whole sign-off was not run on the cut of section 8, only ``equiv``
-  and ``rtl``; its ``frozen``, timing, electrical, LVS, DRC and bench checks
-  stand on the first cut of section 5, which differs from it by one mux and
-  three nets. A1's ``a1-check`` (reset check and scan flush) and views were
-  not run on it either.
-- B0 is not signed off (section 6).
-- No ``make signoff`` and no ``--release`` run was made on the mended RTL,
-  and A0's coef-window power was not measured again.
-- The antenna probe was run on A0's new GDS only.
+``make a1-signoff FLOW_CORES=8 SIGNOFF_CORES=6`` on the cut of section 8, at
+commit dccade3 (00:06 to 00:59, beside B0's routing), wrote A1's views, ran
+the reset check and the scan flush (chains as A0's, chain 5 one flop longer)
+and then ``signoff run signoff/cdfe_a1.toml -j 6 --record``:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  electrical   19 of 19 items passed, 196 s
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  frozen       11 of 11 items passed, 238 s
+   PASS  rtl          7 of 7 items passed, 1758 s
+           note: not a full proof: 9 of 21042 compare points rest on 20000 random cycles (u_estimator.clip_sum[10], ...)
+   PASS  gatesim      24 of 24 items passed, 2411 s
+   PASS  drc          3 of 3 items passed, 3009 s
+   SIGNOFF PASS cdfe_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.547 ns (func, slow), hold +0.067 ns (fast), 104.99 mW, IR drop
+0.096%, 3.088 m of wire, 425 nets rerouted against A0, no cell added,
+removed, resized or moved. Its figures replace the first cut's under
+``cdfe_a1`` in runs/signoff.csv.
+
+10 B0 routed again with design repair on the global routes
+==========================================================
+
+Section 6 left B0 with 24 electrical misses because its routing skipped the
+flow's whole repair after global routing, design repair included, to avoid
+the hold repair's crash. From commit 39d2c24, ``b0/route.patch`` keeps that
+step skipped but runs the resizer's design repair itself at the start of
+B0's global-route hook (``flow/global_route.tcl`` in B0's copy), on the
+global routes, before the antenna diodes, with 20% slew and capacitance
+margins, followed by an incremental legalisation and reroute. Setup and hold
+stay with the ECO, whose round limit B0 raises from two repair rounds to
+four (``flow/eco.tcl`` in B0's copy). A0's ``flow/`` is unchanged.
+
+``make b0-views b0-check FLOW_CORES=8`` rerouted B0 from its clock-tree
+database (00:03 to 01:04):
+
+::
+
+   [INFO RSZ-0034] Found 153 slew violations.
+   [INFO RSZ-0036] Found 38 capacitance violations.
+   [INFO RSZ-0038] Inserted 216 buffers in 184 nets.
+   Total                1783020        421511           23.64%             0 /  0 /  0
+   Round 1: 107 pins over their limits on wires 1.3 times nominal, setup 0.470, hold -0.062
+   Round 1: 62 drivers taken up, 3 nets buffered at their loads
+   Round 2: 0 pins over their limits on wires 1.3 times nominal, setup 0.464, hold 0.071
+   Antenna closure: 0 nets over the ratio, 0 diodes placed
+
+.. table:: B0 layout of the second routing (UTC)
+
+   ======================================  ========  ========  ================================
+   Step                                    Start     End       Note
+   ======================================  ========  ========  ================================
+   global route and design repair          00:03     00:08     overflow 0, 216 buffers
+   detailed route                          00:08     00:31     0 violations
+   ECO rounds                              00:31     00:47     1 repair round, 0 misses left
+   antenna closure, fill, final, GDS       00:47     00:56
+   views and B0's own checks               00:56     01:04     all pass
+   ======================================  ========  ========  ================================
+
+The ECO started from 107 misses, against 421 in section 6, and one round
+cleared them. B0's own checks passed: floorplan and final checks, the frame
+against A0's final database, the reset check, the clock report and the scan
+flush.
+
+``make b0-signoff FLOW_CORES=8 SIGNOFF_CORES=8`` (01:10 to 01:57) then
+failed on ``electrical`` alone, and only on the stale pending row of
+section 6, under which nothing failed any more:
+
+::
+
+   FAIL  electrical   19 of 20 items passed, 119 s
+           fail pending/*: nothing fails under the pending row cdfe_b0:electrical: remove the row
+   SIGNOFF FAIL cdfe_b0 (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, record
+
+The row was removed and B0's whole sign-off run again on the same layout
+(section 11).
+
+11 Sign-off of the three revisions, run mends-2
+===============================================
+
+With signoff/pending empty, each revision was signed off on the builds of
+the working folder: A0 of section 3, A1 of section 8, B0 of section 10.
+
+``make b0-signoff FLOW_CORES=8 SIGNOFF_CORES=6`` (whole run with
+``--record``, the kit's extra DRC rules included) from 02:06:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 183 s
+   PASS  slack        39 of 39 items passed, 189 s
+   PASS  frozen       4 of 4 items passed, 216 s
+   PASS  drc          3 of 3 items passed, 3342 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 130 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cdfe_b0: 31 passed; not applicable: rebuilt, levels, record
+
+It ended at 03:10. Its figures equal those that the run of section 10 wrote
+under ``cdfe_b0`` in runs/signoff.csv, the same layout.
+
+``signoff run --release`` of each revision, with its own ``--out``:
+
+::
+
+   signoff run signoff/cdfe.toml --release -j 6 --out build/signoff/a0-release             (01:12 to 01:35)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/cdfe_a1.toml --release -j 5 --out build/signoff/a1-release          (01:40 to 02:11)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cdfe_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/cdfe_b0.toml -D b0=build/b0 --release -j 6 --out build/signoff/b0-release   (02:14 to 02:44)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 129 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cdfe_b0: 32 passed; not applicable: rebuilt, levels
+
+At a release the sign-off leaves out the kit's extra DRC rules for designs
+over 10,000 cells; each revision's ``--record`` run above or in section 3
+(A0) and 9 (A1) ran them, on the same layout.
+
+.. table:: Figures of the mended layouts (``--release`` runs)
+
+   ================================  ==========  ==========  ==========
+   Figure                            A0          A1          B0
+   ================================  ==========  ==========  ==========
+   Setup, func, slow (ns)            +0.554      +0.547      +0.240
+   Hold, fast (ns)                   +0.066      +0.067      +0.049
+   Power, sign-off's run (mW)        104.98      104.99      97.80
+   Static IR drop                    0.096%      0.096%      0.073%
+   Wire (m)                          3.084       3.088       3.045
+   Standard-cell area (um2)          1,012,637   1,012,637   947,315
+   Synthesized cells                 50,650      50,572      50,615
+   Port-register skew, pix_clk (ns)  0.213       0.213       0.236
+   Port-register skew, apb_pclk (ns) 0.219       0.219       0.245
+   Clock-pin slew (ps)               75.8        75.8        80.3
+   ================================  ==========  ==========  ==========
+
+A0's and A1's power is the workload run's, B0's the coef window's, as each
+revision's limits judge it. In the coef window A0 draws 121.03 mW
+(``signoff run signoff/cdfe_a0_coef.toml --only power``, 127.51 mW with the
+SRAMs counted from their accesses), and in the workload run B0 draws
+55.94 mW (``signoff run signoff/cdfe_b0_workload.toml --only power``,
+61.41 mW). B0's locked bound of 108.7 mW was set from A0's 120.78 mW before
+the mends; nine tenths of A0's new figure would be 108.93 mW.
+
+B0's worst setup path, func, slow, from the ``--release`` run's report:
+
+::
+
+   Startpoint: u_estimator/reference_row[1]$_DFF_P_
+   Endpoint: u_estimator/clip_value[56]$_DFF_P_
+        1    9.7972    0.0814    0.2512    2.5678 ^ u_estimator/u_reference_gate/u_cell/GCLK (sg13g2_slgcp_1)
+                       0.1006    0.0016    2.8914 ^ u_estimator/reference_row[1]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                           9.0935   data arrival time
+        1    8.8301    0.0740    0.1536    9.3229 ^ u_estimator/u_clip_gate/u_cell/GCLK (sg13g2_slgcp_1)
+                       0.0580    0.0007    9.8190 ^ u_estimator/clip_value[56]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.2000    9.6190   clock uncertainty
+                                -0.3748    9.3333   library setup time
+                                           0.2398   slack (MET)
+
+The launch is 0.21 ns later than the capture, and the clip-sum logic takes
+6.2 ns, so B0's margin is set by the estimator as in Revision B0, closure,
+section 5.
+
+12 Antenna probe on A1 and B0
+=============================
+
+``make antenna-strict`` (one thread at low priority beside the sign-offs) on
+A1's and B0's final GDS:
+
+::
+
+   A1: gate (3379.575,273.85;...)  ratio 204.0  5 rules: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   A1: gate (3379.575,275.45;...)  ratio 204.0  5 rules: ...
+   A1: 2 gates flagged
+   B0: gate (1883.38,595.91;...)   ratio 201.2  5 rules: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   B0: gate (1884.265,594.18;...)  ratio 201.2  5 rules: ...
+   B0: gate (2726.09,318.11;...)   ratio 200.1  4 rules: Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   B0: gate (2726.09,319.595;...)  ratio 200.1  4 rules: ...
+   B0: 4 gates flagged
+
+A1's are A0's two gates of section 7. B0's lie in
+``u_stage_control/entry_defect_threshold[7]`` (sg13g2_sdfrbpq_1) and in
+``g_lane[4].u_lane/_7025_`` (sg13g2_inv_1), found by the cell boxes of B0's
+final database at those points. The sign-off's ``antenna`` check passes all
+three layouts.
+
+13 Not run or not checked
+=========================
+
+- No ``make signoff`` from a clean clone was made on the mended RTL. The
+  ``--release`` runs of section 11 ran on the builds of the working folder,
+  which were made step by step in runs mends-1 and mends-2.
+- B0's placement and clock tree are those of section 6; only its routing
+  and later stages were made again.
 - The layout runs shared the machine with sign-offs, so their stage times
-  are longer than alone and are no guide to the release run's length.
+  are longer than alone and are no guide to a release run's length.

@@ -287,3 +287,13 @@ reached does not give.
      - 0
      - 892,944
      - RTL mends: new layouts of revisions A0, A1 and B0. Outline frozen at 202 rows after a first build came out one row taller; A0 ``--record`` SIGNOFF PASS, 29 checks (setup +0.554, hold +0.066, 104.98 mW); A1 SIGNOFF FAIL on ``equiv`` and ``rtl`` (one register), second cut with a ``select_coef`` mux passes ``equiv`` and ``rtl``; B0 routed without the repair after global routing (RSZ-3009), ``electrical`` fails on 24 pins; GDS XOR PASS.
+   * - mends-2
+     - 39d2c24, 41ad773
+     - B0 routed again from its clock tree, A1 signed off on its second cut, ``--release`` of A0, A1 and B0
+     - +0.464
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 892,812
+     - RTL mends: new layouts of revisions A0, A1 and B0, sections 9 to 12. B0 with design repair on its global routes: ECO from 107 misses to 0 in one round; B0 ``--release`` SIGNOFF PASS, 32 checks (setup +0.240, hold +0.049, 97.80 mW); A1 ``--record`` SIGNOFF PASS, 30 checks, and ``--release`` 31; A0 ``--release`` SIGNOFF PASS, 30 checks. Slack is B0's after its ECO stage, area B0's placed area.

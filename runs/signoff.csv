@@ -45,17 +45,17 @@ cdfe_b0,bench_latency_cycles,20
 cdfe_b0,bench_power_from_ns,1178
 cdfe_b0,bench_power_to_ns,193934
 cdfe_b0,bench_row_cycles,264
-cdfe_b0,cell_area_um2,945756
+cdfe_b0,cell_area_um2,947315
 cdfe_b0,core_area_um2,2.95736e+06
 cdfe_b0,die_area_um2,3.03171e+06
 cdfe_b0,excepted_endpoints,2460
 cdfe_b0,exceptions,10
-cdfe_b0,hold_slack_ns,0.051965
+cdfe_b0,hold_slack_ns,0.049214
 cdfe_b0,latency_spread_cycles,0
 cdfe_b0,max_delays_ns,47.142
 cdfe_b0,period_ns,7.142
-cdfe_b0,power_mw,97.6597
-cdfe_b0,setup_slack_ns,0.229972
+cdfe_b0,power_mw,97.7999
+cdfe_b0,setup_slack_ns,0.239808
 cdfe_b0,synth_cells,50615
 cdfe_b0,timed_endpoints,29180
-cdfe_b0,wire_length_um,3.02294e+06
+cdfe_b0,wire_length_um,3.04467e+06

@@ -19,78 +19,74 @@ control (purple), capture and stage control (brown), spare groups (black).
 ## Status
 
 Commit cf02ddc mends five faults of the RTL that all revisions share (CDFE
-design review, R26 to R30), so each revision has a new layout, made in run
-mends-1 (run record RTL mends: new layouts of revisions A0, A1 and B0,
-runs/rtl_mends.rst). The die stays the locked outline, 3,893.40 x 778.68 um,
-now frozen at 202 rows of core, and the starting utilization moves to 52.4%.
+design review, R26 to R30), so each revision has a new layout, made in runs
+mends-1 and mends-2 (run record RTL mends: new layouts of revisions A0, A1
+and B0, runs/rtl_mends.rst). The die stays the locked outline, 3,893.40 x
+778.68 um, now frozen at 202 rows of core, and the starting utilization
+moves to 52.4%. All three revisions are signed off on the mended RTL:
 
-- Revision A0 is **SIGNOFF PASS** on the mended RTL: `signoff run
-  signoff/cdfe.toml --record`, 29 checks, with the kit's extra DRC rules,
-  setup +0.554 ns, hold +0.066 ns, 105.0 mW. runs/signoff.csv holds its
-  figures.
-- Revision A1 is **not signed off** on the mended RTL. Its first cut passed
-  every check but `equiv` and `rtl`, which both found one register,
-  `u_pix_ctrl.access_read_data[2]`: the respin joined RN_SATURATED at the read
-  register's D pin, outside the coefficient select that the mended netlist no
-  longer keeps as a mux. `flow/respin.tcl` now gates the bit with
-  `select_coef`, as the RTL does, and on that second cut `equiv` and `rtl`
-  find every point equal (record, sections 5 and 8). A1's whole sign-off has
-  not been run on the second cut.
-- Revision B0 is **not signed off** on the mended RTL. The installed
-  resizer stopped in its hold repair after global routing (RSZ-3009), so B0
-  now leaves that repair to its ECO rounds (`b0/route.patch`). Those left 23
-  delay-macro data pins over the slew limit at slow (worst 0.821 ns against
-  0.595 ns) and one capture register over the capacitance limit, so
-  `electrical` fails. Its 30 other checks pass, among them the kit's extra
-  DRC rules, `faults` 12 of 12 and the power goal at 97.66 mW against
-  108.7 mW, with setup +0.230 ns and hold +0.052 ns (record, section 6).
-- signoff/pending lists B0's miss. The GDS XOR of A1's second cut against
-  the new A0 passes (44 layers, 13 differ, all metal, via or fill), and the
-  spare map is regenerated from them (36 spares used, 2.00% left).
+- Revision A0: **SIGNOFF PASS** with `--record` (run mends-1, 29 checks,
+  with the kit's extra DRC rules) and with `--release` on the same build
+  (run mends-2, 30 checks, `record` 22 of 22). Setup +0.554 ns, hold
+  +0.066 ns, 104.98 mW.
+- Revision A1, the metal-only respin of that A0, cut at commit 41ad773:
+  **SIGNOFF PASS** with `--record` (30 checks, with the extra DRC rules) and
+  with `--release` (31 checks, `record` 22 of 22), both in run mends-2.
+  Setup +0.547 ns, hold +0.067 ns, no cell added, removed, resized or moved.
+  Its first cut had failed `equiv` and `rtl` on one register; the respin now
+  keeps the coefficient select on that bit (record, sections 5 and 8).
+- Revision B0: **SIGNOFF PASS** with `--release` (32 checks, `record` 22 of
+  22) in run mends-2, on a layout routed again with the resizer's design
+  repair on the global routes (`b0/route.patch`, from commit 39d2c24; record,
+  section 10). Setup +0.240 ns, hold +0.049 ns, 97.80 mW in the coef window
+  against the locked 108.7 mW. Its whole `--record` run, with the kit's
+  extra DRC rules, is SIGNOFF PASS too (31 checks).
+- signoff/pending is empty. The GDS XOR of A1 against A0 passes (44 layers,
+  13 differ, all metal, via or fill), and the spare map is regenerated from
+  them (36 spares used, 2.00% left).
+- The mended layouts were built by the flow from the mended RTL, not by an
+  ECO of the earlier layouts, and every flow script, ECO script and patch in
+  the tree is used by their build, so none is left over from the layouts
+  before the mends.
 
-Release 1.2 (commit 3e39ba6, run record Release 1.2 of revisions A0, A1 and
-B0) signed off all three revisions at the release bars on the RTL before the
-mends, from one `make signoff` in a clean clone. Its layouts carry the five
-faults. No `make signoff` or `--release` run has been made on the mended RTL.
+Run mends-2 is `signoff run --release` of each revision on the builds of the
+working folder (A0 and A1 from commits 5d36b2c and 41ad773, B0 from
+39d2c24), not one `make signoff` from a clean clone. Release 1.2 (commit
+3e39ba6, run record Release 1.2 of revisions A0, A1 and B0) was that kind of
+run, on the RTL before the mends; its layouts carry the five faults.
 
 The next table gives the requirements' targets against the measured figures
-of the three revisions. Runs are named as in the Table of the CDFE
-implementation runs. The A0 column is A0's layout on the mended RTL, run
-mends-1 (RTL of commit cf02ddc, outline of 5d36b2c; run record RTL mends:
-new layouts of revisions A0, A1 and B0), whose figures runs/signoff.csv
-holds. The A1 and B0 columns are still those of the RTL before the mends:
-run release-1.2 (commit 3e39ba6), which repeated release-1.1's figures
-(commit 6f3ac71) for A1 and run b0-4's (commit 569a0bf) for B0, unless
-another source is named; their mended layouts are not signed off (Status).
-A0's coef-window power comes from `signoff run signoff/cdfe_a0_coef.toml
---only power` on A0's release layout before the mends (commit 2bc69c4) and
-was not measured again.
+of the three revisions on the mended RTL. Runs are named as in the Table of
+the CDFE implementation runs. A0's figures come from run mends-1 (RTL of
+commit cf02ddc, outline of 5d36b2c) and its `--release` check in run
+mends-2; A1's and B0's from run mends-2. runs/signoff.csv holds the
+recorded figures of all three.
 
 | Target | Requirement | A0 | A1 | B0 | Source | State |
 |---|---|---|---|---|---|---|
-| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.554 ns (func, slow) | met in both modes at every corner, worst +0.479 ns | met in both modes at every corner, worst +0.484 ns (func, slow) | `signoff` (`slack`) | met |
-| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.066 ns (fast) | met in both modes at every corner, worst +0.067 ns | met in both modes at every corner, worst +0.068 ns (fast) | `signoff` (`slack`) | met |
+| Pixel clock, setup | 140 MHz at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | met in both modes at every corner, extracted, worst +0.554 ns (func, slow) | met in both modes at every corner, worst +0.547 ns (func, slow) | met in both modes at every corner, worst +0.240 ns (func, slow) | `signoff` (`slack`) | met |
+| Hold | met at slow, typical and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.066 ns (fast) | met in both modes at every corner, worst +0.067 ns (fast) | met in both modes at every corner, worst +0.049 ns (fast) | `signoff` (`slack`) | met |
 | Throughput | 264 cycles per exposure row, sustained | 264 | 264 | 264 | bench run `workload` (`bench`, `gatesim`) | met |
 | Latency, ADC port to output port | at most 22 cycles, fixed | 20 on every beat of every run | 20 on every beat of every run | 20 on every beat of every run | all bench runs | met |
 | Outline | 5:1 strip | 3,893.40 x 778.68 um, 3,031,713 um2, the locked outline | the A0 outline (`frozen`) | the A0 outline, pins, pin order and ports (`frozen`, `make b0-frame`) | `signoff` (`lock`, `goals`, `frozen`) | met |
-| Starting utilization, spares included | 52% | 52.4% in the locked die, which is frozen at 202 rows of core | as A0, no cell added | 52.2% in A0's die | `make check-floorplan` | met |
-| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.05% of the final standard-cell area (2.33% at placement), every one of 64,814 placed cells within 60 um, farthest 57.5 um, 319 groups, 87 flops | 35 spare cells used, 20,198 um2 (2.01%) left (A1 need not meet the reserve) | 2.19% of the final standard-cell area (2.33% at placement), every one of 64,527 placed cells within 60 um, farthest 56.7 um, 320 groups, 85 flops | `make check-final`, `make spare-map` | met |
+| Starting utilization, spares included | 52% | 52.4% in the locked die, which is frozen at 202 rows of core | as A0, no cell added | 52.4% in A0's die (B0's floorplan check on its placed database) | `make check-floorplan` | met |
+| Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.05% of the final standard-cell area (2.33% at placement), every one of 64,814 placed cells within 60 um, farthest 57.5 um, 319 groups, 87 flops | 36 spare cells used, 20,276 um2 (2.00%) left (A1 need not meet the reserve) | 2.19% of the final standard-cell area (2.33% at placement), every one of 64,288 placed cells within 60 um, farthest 56.7 um, 319 groups, 87 flops | `make check-final`, `make spare-map` | met |
 | Metal-only respin | no cell added, removed, resized or moved; only metal and via layers change | \- | cells added, removed, resized and moved 0; placement, base layers, clock tree, pins, outline and ports as A0; the XOR finds 13 of 44 layers differing, all metal, via or metal fill | \- (an all-layer revision) | `signoff` (`frozen`, `goals`), `make gds-xor` | met |
-| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 20,961 of 20,973 points against the A0 RTL (12 bits of `u_estimator.clip_sum` on random cycles); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs | as A0 against the patched RTL, with 20,756 of 20,772 points proved and 16 bits of the same sums on random cycles (10, all in `clip_sum`, in release-1.1 and its release check), and `clamp` also drives them | `equiv` proves the final netlist equal to B0's synthesized one at every point; `rtl` proves 6,211 of 6,221 register next states against B0's RTL, the 10 others bits of `clip_sum` on random cycles | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
+| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 21,022 of 21,030 points against the A0 RTL (8 bits of `u_estimator.clip_sum` on random cycles); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs | as A0 against the patched RTL, with 21,033 of 21,042 points proved and 9 bits of the same sums on random cycles, and `clamp` also drives them | `equiv` proves the final netlist equal to B0's synthesized one at every point; `rtl` proves 21,022 of 21,030 points against B0's RTL, the 8 others bits of `clip_sum` on random cycles | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
 | Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | as A0 | as A0 | `signoff` (`routing`, `grid`) | met |
-| Static IR drop | 2% per rail | 0.096% (1.15 mV) at 105.0 mW, fed at every TopMetal1 supply pin | 0.086% (1.03 mV) at 104.8 mW | 0.098% (1.18 mV) at 98.5 mW (coef window) | `signoff` (`ir`, `power`) | met |
-| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; mean pix_clk arrival 2.600 ns at slow, port-register skew 0.213 ns (pix_clk) and 0.219 ns (apb_pclk), clock-pin slew 76 ps at worst | passes (16 of 16 items), the tree of A0; the new flag on the ungated leaf clknet_leaf_12_pix_clk_regs, 8 sinks with it | passes (16 of 16); insertion 2.771 ns (pix_clk) and 1.551 ns (apb_pclk) at slow, port-register skew 0.298 ns (sign-off) and 0.103 ns off the mean (`make clock-report`), clock-pin slew 83 ps; every SRAM clock 0.335 to 0.457 ns ahead of its registers | `signoff` (`clocks`), `make clock-report` | met |
-| Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | every pin within its limits at every corner, in both modes (the first cut had one fanout pin at 9 against 8) | every pin within its limits at every corner, in both modes | `signoff` (`electrical`) | met |
-| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers before the RTL mends (50,462 at 12 bits, 51,680 at 14); 50,650 synthesized cells as the sign-off counts them after the mends | as A0, on spares | A0's RTL with B0's read gating: 50,710 synthesized cells as the sign-off counts them (A0 50,723 by the same count) | First synthesis and placement of the full CDFE, section 6, scripts/cell_count.tcl | above the estimate |
+| Static IR drop | 2% per rail | 0.096% (1.15 mV) at 105.0 mW, fed at every TopMetal1 supply pin | 0.096% (1.15 mV) at 105.0 mW | 0.073% (0.88 mV) at 97.8 mW (coef window) | `signoff` (`ir`, `power`) | met |
+| Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; mean pix_clk arrival 2.600 ns at slow, port-register skew 0.213 ns (pix_clk) and 0.219 ns (apb_pclk), clock-pin slew 76 ps at worst | passes (16 of 16 items), the tree of A0; port-register skew 0.213 ns (pix_clk) and 0.219 ns (apb_pclk), clock-pin slew 76 ps; the new flag on an ungated leaf of 8 sinks | passes (16 of 16); mean arrival 2.731 ns (pix_clk) and 1.710 ns (apb_pclk) at slow, port-register skew 0.236 ns (pix_clk) and 0.245 ns (apb_pclk) in the sign-off's measure and 0.104 ns off the mean for pix_clk (`make clock-report`), clock-pin slew 80 ps; every SRAM clock 0.285 to 0.436 ns ahead of its registers | `signoff` (`clocks`), `make clock-report` | met |
+| Electrical | Liberty's and the SDC's slew, capacitance and fanout | every pin within its limits at every corner, in both modes | every pin within its limits at every corner, in both modes | every pin within its limits at every corner, in both modes; worst slew 0.546 ns against 0.595 ns (a coefficient SRAM data pin), worst capacitance 258.5 fF against 300 fF | `signoff` (`electrical`) | met |
+| Cell count | about 30,000 (an estimate), gain width 10 to 14 bits chosen nearest it | width 10, the nearest: 48,436 cells synthesized without synthesis buffers before the RTL mends (50,462 at 12 bits, 51,680 at 14); 50,650 synthesized cells as the sign-off counts them after the mends | as A0, on spares | A0's RTL with B0's read gating: 50,615 synthesized cells as the sign-off counts them (A0 50,650 by the same count) | First synthesis and placement of the full CDFE, section 6, scripts/cell_count.tcl | above the estimate |
 | Density | the specification's density targets, a point inside the kit's limits, TopMetal2 left to the die | every filled layer within its target: Activ 39.98%, GatPoly 24.03%, Metal1 to Metal5 37.44 to 42.53%, TopMetal1 31.30%; TopMetal2 empty | A0's within 0.01 point, TopMetal2 empty | every filled layer within its target (fill check in `make b0-final`), TopMetal2 empty | fill check in `make final` and `make a1-final` (scripts/metal_fill.py) | met, with the kit's density rules judged on the die |
-| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,264 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | 9 chains, 6,196 flops, every chain flushes on the final database | scripts/scan_flush.sh | met |
-| Function | bench, coverage, mutants | `bench` 15 of 15 items on the RTL, `gatesim` 22 of 22 on both netlists; coverage 99.3% lines, 98.4% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 16 of 20 | `bench` 14 of 14 on B0's RTL, `gatesim` 20 of 20; coverage 99.0% lines, 98.1% branches; mutants 29 of 30 and 17 of 20; faults 12 of 12 power faults caught | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
-| Sign-off | SIGNOFF PASS for A0 and A1 | `--record` SIGNOFF PASS, 29 checks passed, with the kit's extra DRC rules (mends-1); 105.0 mW, 3.08 m of wire, 0 router violations. No `--release` run on this layout | mends-1: first cut `--record` SIGNOFF FAIL, 28 checks passed, `equiv` and `rtl` failed on one register; second cut passes `equiv` and `rtl`, whole sign-off not run. Before the mends: `--release` SIGNOFF PASS, 31 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 30 passed (release-1.1) | mends-1: `electrical` fails on 23 slew and 1 capacitance pins (signoff/pending). Before the mends: `--release` SIGNOFF PASS, 32 checks passed (release-1.2), DRC with the kit's extra rules PASS on the same build; `--record` SIGNOFF PASS, 31 passed (run b0-4) | `signoff run --release`, `--record` | A0 met; A1 and B0 open
-| Power, B0 | at most 108.7 mW in the coef window, a tenth below A0's figure there (locked) | 120.78 mW in the coef window (127.25 mW with the SRAMs counted from their accesses); 104.77 mW in the workload run | \- | 98.49 mW in the coef window (104.77 mW with the SRAMs counted from their accesses); 56.60 mW in the workload run | `signoff` (`power`, `goals`), scripts/power_breakdown.py | met |
+| Scan | full scan, chains that never mix domains | 9 chains (8 pix_clk, 1 apb_pclk), 6,264 flops, every chain flushes on the final database | the new flag in chain 5, one flop longer, every chain flushes | 9 chains, 6,264 flops, chain lengths as A0's, every chain flushes on the final database | scripts/scan_flush.sh | met |
+| Function | bench, coverage, mutants | `bench` 15 of 15 items on the RTL, `gatesim` 22 of 22 on both netlists; coverage 99.3% lines, 98.4% branches; mutants 29 of 30 and 16 of 20 | `bench` 16 of 16 on the patched RTL, `gatesim` 24 of 24; coverage 99.3% lines, 98.4% branches; mutants 29 of 30 and 16 of 20 | `bench` 15 of 15 on B0's RTL, `gatesim` 22 of 22; coverage 99.3% lines, 98.4% branches; mutants 29 of 30 and 17 of 20; faults 12 of 12 power faults caught | `signoff` (`bench`, `gatesim`, `coverage`, `mutants`) | met |
+| Sign-off | SIGNOFF PASS for A0 and A1 | `--record` SIGNOFF PASS, 29 checks passed, with the kit's extra DRC rules (mends-1); `--release` SIGNOFF PASS, 30 checks passed, `record` 22 of 22 (mends-2); 105.0 mW, 3.08 m of wire, 0 router violations | `--record` SIGNOFF PASS, 30 checks passed, with the kit's extra DRC rules; `--release` SIGNOFF PASS, 31 checks passed, `record` 22 of 22 (both mends-2, second cut) | `--release` SIGNOFF PASS, 32 checks passed, `record` 22 of 22; `--record` SIGNOFF PASS, 31 checks passed, with the kit's extra DRC rules (both mends-2) | `signoff run --release`, `--record` | met |
+| Power, B0 | at most 108.7 mW in the coef window, a tenth below A0's figure there (locked) | 121.03 mW in the coef window (127.51 mW with the SRAMs counted from their accesses); 104.98 mW in the workload run | \- | 97.80 mW in the coef window (104.07 mW with the SRAMs counted from their accesses); 55.94 mW in the workload run | `signoff` (`power`, `goals`), scripts/power_breakdown.py | met |
 
 Open items beyond the table:
 
-- The kit's antenna deck run without its credit for a driver that only a higher metal joins (`scripts/antenna_strict.sh`, a probe beside the sign-off) flags two gates of one delay-SRAM input on run mends-1's A0 GDS, at a cumulative ratio of 204.0 against the rule's 200 (RTL mends, section 7). Release 1.2's A0 and A1 had six such gates on two nets, and its B0 none. The kit's deck and the router's antenna check, which the sign-off runs, pass them. A diode at the pin, or a layer change of the run, would clear them.
+- The kit's antenna deck run without its credit for a driver that only a higher metal joins (`scripts/antenna_strict.sh`, a probe beside the sign-off) flags, on the mended layouts (RTL mends, sections 7 and 12): two gates of one delay-SRAM input at a cumulative ratio of 204.0 against the rule's 200 in A0 and again in A1; in B0 four gates on two nets of standard cells (inputs of a stage-control settings register and of a lane inverter) at 201.2 and 200.1. The kit's deck and the router's antenna check, which the sign-off runs, pass them. A diode at the pin, or a layer change of the run, would clear them.
 - Five mutants of the default draw survive in both revisions (CDFE
   verification, section 3). Four only waste power, an SRAM read or a register
   group clocked for nothing, and show only at the macros' enable pins and at
@@ -110,9 +106,6 @@ Open items beyond the table:
 
 ## Revision B0
 
-The figures of this section are of B0 on the RTL before the mends. B0 on the
-mended RTL is not signed off (Status).
-
 Revision B0 is an all-layer revision of A0 for lower power, in A0's die: the
 same function, ports, clocks, modes, latency, throughput, die, core, macro
 placement, pins, spare reserve and scan. It is built as a patched copy in
@@ -128,74 +121,64 @@ run's window at full rate with COEF_EN set.
 
 ![Routed B0, coloured by unit](doc/images/cdfe_b0_routed.png)
 
-Routed layout of revision B0, run b0-4, in A0's die with A0's macros and
-pins, coloured as the picture of A0 above.
+Routed layout of revision B0 on the mended RTL, run mends-2, in A0's die
+with A0's macros and pins, coloured as the picture of A0 above.
 
 The run records are Revision B0, first pass (runs/b0_first_pass.rst),
-Revision B0, closure (runs/b0_closure.rst), and Release 1.2 of revisions A0,
-A1 and B0 (runs/release_1_2.rst).
+Revision B0, closure (runs/b0_closure.rst), Release 1.2 of revisions A0, A1
+and B0 (runs/release_1_2.rst), and RTL mends: new layouts of revisions A0,
+A1 and B0 (runs/rtl_mends.rst), which holds the figures below.
 
-- A0's power in that window is **120.78 mW** (104.77 mW in the workload run,
-  the released figure), so B0's goal, nine tenths of it, is 108.7 mW, which
-  the locked limits now hold as the bound on B0's `power_mw`.
-- The closing run b0-4 (B0 sources of commit 113fded, `make b0-views b0-check
-  FLOW_CORES=8`, then `make b0-signoff` at commit 569a0bf) is **SIGNOFF
-  PASS**: 31 checks, signoff/pending empty, `goals` reading power_mw 98.491
-  against at most 108.7. Setup +0.484 ns at slow (A0 +0.480 ns), hold
-  +0.068 ns at fast, IR drop 0.098%, 0 DRC with the extra rules, `frozen`
-  holding A0's outline, pins, pin order and ports, `equiv` against B0's
-  netlist, faults 12 of 12. Its figures replace run b0-3's B0 row in
-  runs/signoff.csv; A0's and A1's rows are unchanged.
-- B0's clock-tree stage takes three steps that the first pass lacked
-  (`flow/useful_skew.tcl` in `b0/clock.patch`, record section 3): port
-  registers more than 0.12 ns late are hung higher up the tree, gated
-  branches that capture with short setup slack and launch with long slack
-  get a buffer before their gate within their hold slack (24 buffers), and
-  11 slow drivers near critical paths take a stronger cell. At the clock-tree
-  stage they took setup from +0.215 to +0.573 ns and the pix_clk port
-  registers from 0.390 to 0.103 ns off their mean, for 0.14 mW there and
-  0.12 mW in the sign-off.
+- B0's goal is nine tenths of A0's power in the coef window, 108.7 mW,
+  which the locked limits hold as the bound on B0's `power_mw`. It was set
+  from A0's 120.78 mW before the mends; A0's mended layout draws 121.03 mW
+  there (`signoff run signoff/cdfe_a0_coef.toml --only power`, run mends-2).
+- B0's routing leaves out the flow's repair after global routing, whose hold
+  repair stops on B0's netlist (RSZ-3009). B0's global-route hook runs the
+  design repair itself instead, before the antenna diodes, and the ECO
+  rounds repair setup, hold and what slew is left (`b0/route.patch`).
+- B0's clock-tree stage takes three steps that A0's lacks
+  (`flow/useful_skew.tcl` in `b0/clock.patch`; Revision B0, closure,
+  section 3): port registers more than 0.12 ns late are hung higher up the
+  tree, gated branches that capture with short setup slack and launch with
+  long slack get a buffer before their gate within their hold slack, and
+  slow drivers near critical paths take a stronger cell.
+- B0's setup margin, +0.240 ns against A0's +0.554 ns, is set by the
+  estimator's clip sums: the worst path (func, slow) runs 6.2 ns from
+  `reference_row`, clocked at 2.89 ns behind the reference clock gate, to
+  `clip_value`, clocked 0.21 ns earlier behind the clip gate.
 
 Power, as the sign-off gives it and with each SRAM counted from its
 simulated reads and writes times the Liberty energies (the sign-off weighs
 a macro's clock-pin states by the product of its enables' duties and counts
-the delay macros at about half their access energy):
+the delay macros at about half their access energy), on the mended layouts:
 
 | Run | A0, sign-off | A0, SRAMs by accesses | B0, sign-off | B0, SRAMs by accesses |
 |---|---|---|---|---|
-| coef window (the goal's) | 120.78 mW | 127.25 mW | **98.49 mW** | 104.77 mW |
-| workload run | 104.77 mW | 112.80 mW | 56.60 mW | 62.08 mW |
+| coef window (the goal's) | 121.03 mW | 127.51 mW | **97.80 mW** | 104.07 mW |
+| workload run | 104.98 mW | 113.01 mW | 55.94 mW | 61.41 mW |
 
 Power by part as the sign-off gives it (`scripts/power_breakdown.py` on each
-run's power folder, leakage inside each part; A1 is within 0.01 mW of A0 in
-the workload run):
+run's power folder, leakage inside each part):
 
 | Part | A0, coef | B0, coef | A0, workload | B0, workload |
 |---|---|---|---|---|
-| SRAM macros | 32.27 mW | 31.15 mW | 28.06 mW | 4.49 mW |
-| Clock network | 39.22 mW | 18.33 mW | 37.83 mW | 15.95 mW |
-| Sequential | 35.77 mW | 35.44 mW | 29.74 mW | 27.07 mW |
-| Combinational | 13.52 mW | 13.57 mW | 9.14 mW | 9.09 mW |
-| Total | 120.78 mW | 98.49 mW | 104.77 mW | 56.60 mW |
+| SRAM macros | 32.26 mW | 31.16 mW | 28.05 mW | 4.49 mW |
+| Clock network | 39.62 mW | 17.92 mW | 38.21 mW | 15.55 mW |
+| Sequential | 35.78 mW | 35.46 mW | 29.75 mW | 27.10 mW |
+| Combinational | 13.36 mW | 13.26 mW | 8.96 mW | 8.79 mW |
+| Total | 121.03 mW | 97.80 mW | 104.98 mW | 55.94 mW |
 
-The goal is judged on the sign-off's figure, 98.49 mW against 108.7 mW, and
-also holds on the access count (104.77 mW). Figures: run b0-4 and B0's
-workload run on its layout, and A0's two power runs at commit 2bc69c4
-(Revision B0, closure, section 6).
-
-Release 1.2 signed B0 off at the release bars on the release run's own
-build (Status above; Release 1.2 of revisions A0, A1 and B0, section 5).
-B0's hand-off views of record are that build's, in `build/b0/build/views/`
-(same record, section 9).
+Figures: A0's coef window from `--only power` with
+signoff/cdfe_a0_coef.toml, A0's workload run from its `--release` check,
+B0's coef window from its `--release` check, and B0's workload run from
+`--only power` with signoff/cdfe_b0_workload.toml, all in run mends-2. The
+goal is judged on the sign-off's figure, 97.80 mW against 108.7 mW, and also
+holds on the access count (104.07 mW).
 
 Open for B0:
 
-- In the sign-off's own port-register measure B0's pix_clk registers lie
-  0.298 ns from the mean at slow against A0's 0.217 ns, set by the ADC
-  capture branch, which routing leaves 0.30 ns early; the project's clock
-  report gives 0.103 ns (A0 0.149 ns). Delaying the capture gate was not
-  tried (Revision B0, closure, section 5).
-- B0's mutants 14, 91, 107 and 109 survive, since the mutants check runs
+- B0's mutants 14, 91, 108 and 110 survive, since the mutants check runs
   without assertions; the faults check stands in for power intent.
 
 ## RTL freeze
