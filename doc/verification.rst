@@ -363,6 +363,14 @@ compare points and of the bits left undecided therefore varies between runs
 on identical netlists, and the ``clip_sum`` bits [6] to [15] were left
 undecided in every run.
 
+On the mended RTL (run mends-2, the ``--release`` checks of RTL mends: new
+layouts of revisions A0, A1 and B0, section 11) ``equiv`` proves 167
+outputs, every register (6,264 in A0 and B0, 6,265 in A1) and 2,000 macro
+inputs in each revision, and ``rtl`` leaves to the random runs 8 of 21,030
+compare points in A0 (``clip_sum`` [8] to [15]), 9 of 21,042 in A1
+(``clip_sum`` [7] to [15]) and 8 of 21,030 in B0 (``clip_sum`` [9] to [15]
+and ``corrected_sum`` [17]), with no difference in the 64 random runs.
+
 The gate-level runs of section 7 also exercise these bits, on both netlists
 of each revision, with every output beat checked. Every run loads the three
 sums on its OB rows, most of them with small row offsets. The runs below

@@ -72,7 +72,7 @@ recorded figures of all three.
 | Starting utilization, spares included | 52% | 52.4% in the locked die, which is frozen at 202 rows of core | as A0, no cell added | 52.4% in A0's die (B0's floorplan check on its placed database) | `make check-floorplan` | met |
 | Spare cells | 2% of standard-cell area, every cell within 60 um of a group | 2.05% of the final standard-cell area (2.33% at placement), every one of 64,814 placed cells within 60 um, farthest 57.5 um, 319 groups, 87 flops | 36 spare cells used, 20,276 um2 (2.00%) left (A1 need not meet the reserve) | 2.19% of the final standard-cell area (2.33% at placement), every one of 64,288 placed cells within 60 um, farthest 56.7 um, 319 groups, 87 flops | `make check-final`, `make spare-map` | met |
 | Metal-only respin | no cell added, removed, resized or moved; only metal and via layers change | \- | cells added, removed, resized and moved 0; placement, base layers, clock tree, pins, outline and ports as A0; the XOR finds 13 of 44 layers differing, all metal, via or metal fill | \- (an all-layer revision) | `signoff` (`frozen`, `goals`), `make gds-xor` | met |
-| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 21,022 of 21,030 points against the A0 RTL (8 bits of `u_estimator.clip_sum` on random cycles); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs | as A0 against the patched RTL, with 21,033 of 21,042 points proved and 9 bits of the same sums on random cycles, and `clamp` also drives them | `equiv` proves the final netlist equal to B0's synthesized one at every point; `rtl` proves 21,022 of 21,030 points against B0's RTL, the 8 others bits of `clip_sum` on random cycles | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
+| Equivalence | the layout against its RTL | `equiv` proves the final netlist equal to the synthesized one at every point. `rtl` proves 21,022 of 21,030 points against the A0 RTL (8 bits of `u_estimator.clip_sum` on random cycles); those bits rest on 64 random runs of 20,000 cycles without a difference and on the gate-level runs | as A0 against the patched RTL, with 21,033 of 21,042 points proved and 9 bits of the same sums on random cycles, and `clamp` also drives them | `equiv` proves the final netlist equal to B0's synthesized one at every point; `rtl` proves 21,022 of 21,030 points against B0's RTL, the 8 others on random cycles (`clip_sum` [9] to [15] and `corrected_sum` [17]) | `signoff` (`equiv`, `rtl`, `gatesim`), CDFE verification, section 9 | proved but for the bits on random cycles |
 | Layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal wire above Metal5; grid on Metal1, Metal5 and TopMetal1; TopMetal2 left empty | as A0 | as A0 | `signoff` (`routing`, `grid`) | met |
 | Static IR drop | 2% per rail | 0.096% (1.15 mV) at 105.0 mW, fed at every TopMetal1 supply pin | 0.096% (1.15 mV) at 105.0 mW | 0.073% (0.88 mV) at 97.8 mW (coef window) | `signoff` (`ir`, `power`) | met |
 | Clocks | built tree, clock-pin slew at most 150 ps at typical, port registers near the mean arrival | passes; mean pix_clk arrival 2.600 ns at slow, port-register skew 0.213 ns (pix_clk) and 0.219 ns (apb_pclk), clock-pin slew 76 ps at worst | passes (16 of 16 items), the tree of A0; port-register skew 0.213 ns (pix_clk) and 0.219 ns (apb_pclk), clock-pin slew 76 ps; the new flag on an ungated leaf of 8 sinks | passes (16 of 16); mean arrival 2.731 ns (pix_clk) and 1.710 ns (apb_pclk) at slow, port-register skew 0.236 ns (pix_clk) and 0.245 ns (apb_pclk) in the sign-off's measure and 0.104 ns off the mean for pix_clk (`make clock-report`), clock-pin slew 80 ps; every SRAM clock 0.285 to 0.436 ns ahead of its registers | `signoff` (`clocks`), `make clock-report` | met |
