@@ -144,16 +144,16 @@ inside the block.
    ======  ===================================================  ==================================================
    Number  Mutant                                               Effect inside the block
    ======  ===================================================  ==================================================
-   14      ``u_pix_ctrl.access_cancel`` stuck at 0 as the        a cancelled access spends one more cycle in the
+   14      ``u_pix_ctrl.access_cancel`` stuck at 0 as the       a cancelled access spends one more cycle in the
            condition of the return to idle in the execute step  coefficient or reply step, with no valid bit, clear
                                                                 strobe or acknowledge raised
-   90      ``enable & ~write`` stuck at 1 in one delay SRAM      ``A_REN`` of that macro stays high, also with
+   90      ``enable & ~write`` stuck at 1 in one delay SRAM     ``A_REN`` of that macro stays high, also with
            wrapper                                              ``A_MEN`` low and in write cycles
-   92      ``u_coef_store.prefetch_captured`` stuck at 1         the lane coefficient registers are clocked on
+   92      ``u_coef_store.prefetch_captured`` stuck at 1        the lane coefficient registers are clocked on
                                                                 every edge, also in blanking
-   107     ``setup & is_pix_access`` stuck at 1 in               the held APB command is clocked on every edge
+   107     ``setup & is_pix_access`` stuck at 1 in              the held APB command is clocked on every edge
            ``u_apb.access_load``                                while no request is up
-   109     ``u_delay_store.read_active`` stuck at 1 in its       the delay banks are read on every edge, also with
+   109     ``u_delay_store.read_active`` stuck at 1 in its      the delay banks are read on every edge, also with
            own update                                           no short row
    ======  ===================================================  ==================================================
 

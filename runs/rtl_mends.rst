@@ -2,9 +2,9 @@
 .. rtl_mends.rst      New layouts of A0, A1 and B0 after the RTL mends
 .. ============================================================================
 
-===============================================
+=================================================
 RTL mends: new layouts of revisions A0, A1 and B0
-===============================================
+=================================================
 
 1 The change
 ============
@@ -498,20 +498,20 @@ over 10,000 cells; each revision's ``--record`` run above or in section 3
 
 .. table:: Figures of the mended layouts (``--release`` runs)
 
-   ================================  ==========  ==========  ==========
-   Figure                            A0          A1          B0
-   ================================  ==========  ==========  ==========
-   Setup, func, slow (ns)            +0.554      +0.547      +0.240
-   Hold, fast (ns)                   +0.066      +0.067      +0.049
-   Power, sign-off's run (mW)        104.98      104.99      97.80
-   Static IR drop                    0.096%      0.096%      0.073%
-   Wire (m)                          3.084       3.088       3.045
-   Standard-cell area (um2)          1,012,637   1,012,637   947,315
-   Synthesized cells                 50,650      50,572      50,615
-   Port-register skew, pix_clk (ns)  0.213       0.213       0.236
-   Port-register skew, apb_pclk (ns) 0.219       0.219       0.245
-   Clock-pin slew (ps)               75.8        75.8        80.3
-   ================================  ==========  ==========  ==========
+   =================================  ==========  ==========  ==========
+   Figure                             A0          A1          B0
+   =================================  ==========  ==========  ==========
+   Setup, func, slow (ns)             +0.554      +0.547      +0.240
+   Hold, fast (ns)                    +0.066      +0.067      +0.049
+   Power, sign-off's run (mW)         104.98      104.99      97.80
+   Static IR drop                     0.096%      0.096%      0.073%
+   Wire (m)                           3.084       3.088       3.045
+   Standard-cell area (um2)           1,012,637   1,012,637   947,315
+   Synthesized cells                  50,650      50,572      50,615
+   Port-register skew, pix_clk (ns)   0.213       0.213       0.236
+   Port-register skew, apb_pclk (ns)  0.219       0.219       0.245
+   Clock-pin slew (ps)                75.8        75.8        80.3
+   =================================  ==========  ==========  ==========
 
 A0's and A1's power is the workload run's, B0's the coef window's, as each
 revision's limits judge it. In the coef window A0 draws 121.03 mW
